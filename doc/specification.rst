@@ -1,0 +1,382 @@
+Sanaga-OAM specification
+========================
+
+Sanaga-OAM is the MPLS-TP OAM and protection engine of the packet-transport switch.
+It watches continuity on 4,096 paths in eight lanes of 512 and runs linear (PSC) and ring (RPS) protection for 2,048 groups.
+It is one flat block, ``sanaga_oam``, in sky130hd with a 104 MHz core clock.
+The ports, the register map and every behaviour that you can see from outside are in the interface guide (``doc/interface.rst``).
+This guide describes how the block is built.
+
+Overview
+--------
+
+OAM extraction delivers continuity frames (BFD CC over the G-ACh), PSC messages and RPS messages on a 64-bit AXI4-Stream.
+The parser checks each frame and hands a frame record to the lane that owns the path.
+Each lane keeps one 512-entry path bank, updates an entry for every frame, and sweeps all 512 entries every 1,024 cycles for loss of continuity (LOC).
+Defect changes and received messages leave the lane as events.
+The event arbiter feeds one event per cycle into the group engine, which reads the group's word, runs the protection state machine, and writes the word back in a fixed pipeline.
+The update unit turns the engine's results into forwarding updates on a 40-bit valid/ready link and into PSC or RPS messages on a 64-bit AXI4-Stream toward OAM insertion.
+Software provisions paths and groups and issues operator commands over AHB-Lite on its own 50 MHz clock.
+
+.. table:: Units
+
+   ==================  =====================================================================
+   Unit                Function
+   ==================  =====================================================================
+   ``oam_parser``      Ingress register at the west edge, G-ACh checks, frame records
+   ``oam_lane``        Path bank, frame update, sweep, event queue (one per lane)
+   ``oam_event_arb``   Round-robin over lanes, timer and software, owed-update scan
+   ``oam_group_engine``Group table (4 banks), switchover table (2 banks), state machines
+   ``oam_update``      Forwarding-update and message FIFOs, egress formatting
+   ``oam_ahb_bridge``  AHB-Lite slave on ``hclk``, request handshake into the core
+   ``oam_regs``        Control and status registers, table access requests
+   ``oam_timebase``    Microsecond tick, eighth-interval counters, group timer
+   ``oam_sram_512x32`` Wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   ``oam_sram_1024x8`` Wrapper of ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+   ``oam_clock_gate``  Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+   ``oam_sync``        Two-flop synchronizer
+   ``oam_reset_sync``  Reset synchronizer, asserted asynchronously
+   ==================  =====================================================================
+
+The lane count is the parameter ``NUM_LANES`` (planned 8, range 3 to 8).
+Each lane always holds 512 paths, so the path index of a frame (``ing_tuser[11:0]``) selects lane ``index[11:9]`` and entry ``index[8:0]``.
+A frame for a lane that does not exist is discarded and counted.
+
+Memories
+--------
+
+Every table is a single OpenRAM macro with one read-write port (port 0) and one read port (port 1).
+Read data leaves the macro after the falling edge of the clock, so a read has half a cycle.
+Each wrapper therefore captures the read data of both ports in a register beside the macro, with no logic in between, and drives address, data and controls from registers.
+A wrapper registers every macro input beside the macro's pins.
+An address presented to the wrapper in cycle ``t`` is at the macro in ``t+1``, the word is read after the falling edge in ``t+2``, and it stands in the wrapper's output register in ``t+3``.
+A write presented in cycle ``t`` reaches the array after the falling edge in ``t+2``.
+A read presented in the same cycle as a write of the same address is undefined in these macros, a read presented later returns the new word, and no pipeline uses an undefined read.
+
+.. table:: Memories
+
+   ================  =====================================  =====  =================================================
+   Table             Macro                                  Count  Use
+   ================  =====================================  =====  =================================================
+   Path bank         ``sky130_sram_2kbyte_1rw1r_32x512_8``  8      port 1: sweep (even cycles) and lookups (odd); port 0: writes
+   Group table       ``sky130_sram_2kbyte_1rw1r_32x512_8``  4      bank = group[1:0]; port 1 reads, port 0 writes back
+   Switchover table  ``sky130_sram_1kbyte_1rw1r_8x1024_8``  2      bank = group[0]; port 1 reads, port 0 writes back
+   ================  =====================================  =====  =================================================
+
+Path-bank word
+~~~~~~~~~~~~~~
+
+.. table:: Path-bank word
+
+   =======  ============  =======  =====================================================
+   Bits     Field         Owner    Meaning
+   =======  ============  =======  =====================================================
+   31       enable        software Path is monitored
+   30       role          software 0 working (ring: west span), 1 protection (ring: east span)
+   29:27    interval      software CC interval code (table below)
+   26:16    group         software Protection group of the path
+   15:10    stamp         lane     Arrival time of the last CC frame, in eighths of the interval
+   9        loc           lane     Loss of continuity
+   8        rdi           lane     Remote defect indication, after integration
+   7:6      integ         lane     Count of consecutive frames whose RDI differs from ``rdi``
+   5        pending       lane     The current defect state still has to be reported
+   4:1      fault         lane     Reserved for fault management; the base revision keeps them 0
+   0        spare         software Stored as written
+   =======  ============  =======  =====================================================
+
+.. table:: Interval codes
+
+   ====  ========  ================
+   Code  Interval  Eighth (us)
+   ====  ========  ================
+   0     3.3 ms    413
+   1     10 ms     1,250
+   2     100 ms    12,500
+   3     1 s       125,000
+   4     10 s      1,250,000
+   5     1 min     7,500,000
+   6     10 min    75,000,000
+   7     none      path never declares LOC
+   ====  ========  ================
+
+The code points are those of the CC/CV transmission intervals of BFD for MPLS-TP (RFC 6428, Section 3.7).
+The eighth of 3.3 ms is rounded up to 413 us, so LOC on that interval is declared no earlier than 3.5 intervals.
+
+Group-table word
+~~~~~~~~~~~~~~~~
+
+.. table:: Group-table word
+
+   =======  ============  ===========================================================
+   Bits     Field         Meaning
+   =======  ============  ===========================================================
+   31       enable        Group is provisioned
+   30       ring          0 linear (PSC), 1 ring (RPS)
+   29       revertive     Linear only: revert to working after wait-to-restore
+   28:26    state         Protection state (tables below)
+   25       sf_work       Signal fail on the working path (ring: west span)
+   24       sf_prot       Signal fail on the protection path (ring: east span)
+   23:22    admin         Operator command in force: 0 none, 1 MS, 2 FS, 3 LO
+   21:18    remote        Last request code received from the far end
+   17       remote_path   Linear: Path bit of that message; ring: span it arrived on
+   16:15    repeats       Fast repeats of the current message still to send
+   14:0     wtr           Wait-to-restore count in units of 32 timer passes
+   =======  ============  ===========================================================
+
+Software writes the configuration fields (31:29) only.
+A write resets the other fields to zero, which is the Normal or Idle state with no request, and the group's new state is sent at once.
+Write a group before its paths, because the paths' defects are reported to their group when the path entries are written.
+
+Switchover-table byte
+~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Switchover byte
+
+   ====  ==============  ===============================================================
+   Bit   Field           Meaning
+   ====  ==============  ===============================================================
+   0     selected        0 working (ring: short way), 1 protection (ring: long way)
+   1     west_forward    Ring: west port passes traffic
+   2     east_forward    Ring: east port passes traffic
+   3     update_owed     A forwarding update could not be queued and is still owed
+   4     message_owed    A message could not be queued and is still owed
+   7:5   spare           Written as 0
+   ====  ==============  ===============================================================
+
+Initialization
+~~~~~~~~~~~~~~
+
+After ``rst_n`` is released, an initialization pass writes 0 to every word of every table.
+It takes 1,024 cycles, the length of the switchover banks, and the path and group banks finish within it.
+Ingress beats are discarded and counted until the pass ends, and the bridge answers ERROR to every access until then.
+
+Frames and the parser
+---------------------
+
+The ingress stream has no TREADY, and the parser takes one beat in every cycle.
+Bytes are in network order, with the first byte of a frame on ``ing_tdata[63:56]``.
+``ing_tuser`` is sampled on the first beat of a frame.
+The first four bytes are the associated channel header (RFC 5586, Section 2.1): first nibble 0001, version 0, reserved byte, channel type.
+
+.. table:: Accepted frames
+
+   ===============  ============  =======================  =============================
+   Frame            Channel type  Length (bytes)           Record kind
+   ===============  ============  =======================  =============================
+   BFD CC           0x0022        28 (header and 24)       ``FRAME_CC``
+   PSC              0x0024        12 (header and 8)        ``FRAME_PSC``
+   RPS              0x002A        12 (header and 8)        ``FRAME_RPS``
+   ===============  ============  =======================  =============================
+
+A frame is discarded and counted when the header is wrong, the channel type is not in the table, or the length, taken from ``ing_tlast`` and ``ing_tkeep`` on the last beat, differs from the table.
+The shortest frames are two beats long, so the parser emits at most one record in two cycles.
+The record holds the kind, the 9-bit entry and the first payload word after the header (bytes 4 to 7 of the frame).
+For BFD CC that word carries the diagnostic code; for PSC and RPS it carries the request.
+The record crosses to lanes 4 to 7 through the channels of the second macro column, with a register stage at each end.
+
+Lanes
+-----
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Port 1 of the path bank reads for the sweep in even cycles and for lookups in odd cycles.
+A lookup serves a frame record or a software access.
+Port 0 writes the results, at most one in each cycle.
+The sweep reads entry ``n`` in its ``n``-th even cycle, so every entry is visited once in every 1,024 cycles whatever the ingress load.
+
+Frame records wait in a four-entry lookup queue.
+A software access takes the next odd cycle ahead of a waiting frame, and software accesses are at least 16 cycles apart because of the handshake with the bridge.
+A frame record that finds the lookup queue full is dropped and counted, which can only happen when one lane receives two-beat frames back to back while software accesses its bank.
+
+Update rules
+~~~~~~~~~~~~
+
+Each access reads the entry, merges, and writes the result back three cycles later.
+Accesses to one entry that overlap in the pipeline are forwarded, so each sees the result of the one before it, in the order of their read cycles.
+
+A CC frame on an enabled path sets ``stamp`` to the current eighth count of the path's interval.
+If ``loc`` was set, it clears ``loc`` and reports the change.
+The RDI flag of a frame is its diagnostic code equal to 1 (Control Detection Time Expired, RFC 5880, Section 4.1).
+When three consecutive frames carry an RDI flag that differs from ``rdi``, ``rdi`` takes the new value.
+RDI is kept for software and does not enter protection, because PSC carries the far end's requests.
+A PSC or RPS record on an enabled path becomes an event with the path's group and role, and needs no write.
+Frames on a disabled path are discarded and counted.
+
+The sweep declares LOC on an enabled path when the eighth count of its interval has advanced by more than 28 since ``stamp`` (modulo 64), that is, 3.5 intervals without a frame.
+Declaring LOC also clears ``rdi`` and ``integ``, and the change is reported.
+The sweep also reports an entry whose ``pending`` bit is set: the current ``loc`` of an enabled path, or no defect for a disabled path.
+
+A report is a defect event in the lane's event queue.
+When the queue is full, the report sets ``pending`` instead, and the next sweep visit reports the state then current.
+A received message that finds the queue full is dropped and counted.
+
+A software write keeps the lane-owned fields, takes the software-owned fields from the write data, and sets ``pending``.
+When the write enables a disabled path, it also sets ``stamp`` to the current count and clears ``loc``, ``rdi`` and ``integ``.
+A software read returns the entry as the pipeline holds it in its read cycle.
+
+Events
+~~~~~~
+
+.. table:: Event record
+
+   ======  ========  ===============================================================
+   Bits    Field     Meaning
+   ======  ========  ===============================================================
+   48:46   kind      0 defect, 1 PSC, 2 RPS, 3 timer, 4 software, 5 owed update
+   45:44   op        Software: 0 write group, 1 read group, 2 read switchover byte, 3 command
+   43:33   group     Group index
+   32      role      Path role (defect and message events)
+   31:0    data      Defect: bit 0 ``loc``; message: payload word; timer: bit 0 WTR pass, bit 1 refresh pass; software: write data or command
+   ======  ========  ===============================================================
+
+The event queue of each lane holds eight events.
+
+Event arbiter
+-------------
+
+The arbiter grants one event per cycle, round-robin over the lane queues, the timer and the software request, so each of these sources is served at least once in ``NUM_LANES + 2`` cycles while it has an event.
+The owed-update scan has the lowest priority and takes only cycles that no other source wants.
+Because the engine never waits, a lane queue drains at one event in ten cycles or better with eight lanes.
+
+The timer visits the groups in order, 2,048 visits in every timer pass of 3.3 ms.
+A visit is due at every microsecond tick in which a 12-bit accumulator, advanced by 2,048 per tick, passes 3,300.
+The accumulator advances only while no visit waits for the arbiter, so with a small ``PRESCALE`` a pass lasts longer than 3.3 ms.
+Every 32nd pass is a WTR pass, in which each visit decrements a running WTR count.
+Every ``REFRESH_PASSES``-th pass (reset 1,515, about 5 s) is a refresh pass, in which each enabled group sends its current message again.
+
+The owed-update scan starts when the update unit reports that an owed bit was set and both FIFOs have room.
+It then offers an owed-update event for each group in turn, 2,048 in all, and starts again if an owed bit was set during the pass.
+
+Group engine
+------------
+
+Pipeline
+~~~~~~~~
+
+.. table:: Event pipeline (cycle 0 is the cycle in which the event leaves its lane queue)
+
+   =====  ==========================================================================
+   Cycle  Stage
+   =====  ==========================================================================
+   0      Event leaves the lane queue
+   1      Transport register next to the arbiter
+   2      Arbiter winner registered
+   3      Group-table and switchover-table read addresses at the macros (port 1)
+   4      Read data captured after the falling edge
+   5      Forward, evaluate, next state registered
+   6      Write back (port 0); update and message records registered
+   7      ``fwd_valid`` and ``fwd_data`` driven from the output register
+   =====  ==========================================================================
+
+The engine takes one event in every cycle and never stalls.
+An event on a group that is still in cycles 5 or 6, or whose write is in the same cycle as this event's read, takes the group word and switchover byte from the pipeline instead of the macro.
+The forwarding selects are compared and registered in cycle 4, so the one-cycle loop in cycle 5 holds only the forward multiplexer and the state evaluation.
+Both tables are read and written by the engine alone, so software accesses and owed updates see the same order as events.
+
+Linear protection (PSC)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The linear state machine follows the PSC protocol for 1:1 bidirectional protection (RFC 6378, Sections 3 and 4), without signal degrade and exercise, and with hold-off fixed at zero.
+Requests are ranked LO, SF-P, FS, SF, MS, WTR, DNR, NR, highest first (RFC 6378, Section 4.3.2).
+
+The local request is LO if ``admin`` is LO; else SF-P if ``sf_prot``; else FS if ``admin`` is FS; else SF if ``sf_work``; else MS if ``admin`` is MS; else WTR if the state is WTR and ``wtr`` is not zero; else DNR if the state is DNR; else NR.
+The remote request is ``remote``.
+The higher-ranked of the two decides the next state, and the local request wins a tie.
+
+.. table:: Next state from the deciding request
+
+   ===============  ================  ===========
+   Deciding         Next state        Selected
+   ===============  ================  ===========
+   LO or SF-P       Unavailable       working
+   FS or MS         Protect (admin)   protection
+   SF               Protect (failure) protection
+   WTR              WTR               protection
+   DNR              DNR               protection
+   NR               Normal, see below working
+   ===============  ================  ===========
+
+When ``sf_work`` clears while the state is Protect (failure) and no request above WTR remains, the next state is WTR with ``wtr`` loaded from ``WTR_TIME`` in a revertive group, or DNR in a non-revertive group.
+A remote WTR or DNR decides as in the table, with no local count running.
+The WTR count is decremented by timer visits in WTR passes, and reaching zero ends the local WTR request.
+The clear command removes ``admin``; a command of lower rank than the deciding request is stored and takes effect when the higher one ends.
+
+The message sent is the local request when it decides, else NR.
+FPath is 1 for FS, SF, MS, WTR and DNR and 0 otherwise, Path is the selected path, PT is 2 (bidirectional) and R is ``revertive``.
+A message is sent when its content changes, then twice more on the next two timer visits (``repeats``), and once on every refresh pass.
+A forwarding update is sent when the selected path changes, and after a software write of the group.
+
+Ring protection (RPS)
+~~~~~~~~~~~~~~~~~~~~~
+
+Ring groups run a reduced form of the RPS protocol of MPLS-TP shared-ring protection (RFC 8227, Section 5), for the node's two spans.
+The local request is LP if ``admin`` is LO; else FS if ``admin`` is FS; else SF if ``sf_work`` or ``sf_prot``; else MS if ``admin`` is MS; else WTR in state Pending with ``wtr`` not zero; else NR.
+FS and MS act on the west span.
+
+.. table:: Ring states
+
+   =========  ===========================================  ==================  ===========
+   State      Entered when                                 Ports               Selected
+   =========  ===========================================  ==================  ===========
+   Idle       no request, or LP                            both forward        short way
+   Switch     local FS, SF or MS decides                   failed span blocked long way
+   Pass       remote FS, SF or MS decides                  both forward        long way
+   Pending    local request drops below WTR after Switch   both forward        long way
+   =========  ===========================================  ==================  ===========
+
+A remote WTR keeps a node in Pass, and a remote NR with no local request returns it to Idle.
+Pending ends in Idle when ``wtr`` reaches zero.
+The node sends its local request away from the failed span (east when the west span failed), or NR toward the span that a remote request came from.
+A forwarding update is sent when the selected way or either port state changes.
+
+Owed updates
+~~~~~~~~~~~~
+
+The engine never waits for the output links.
+When the update or message FIFO cannot take a record, the engine sets ``update_owed`` or ``message_owed`` in the switchover byte, merging it with the bits that it read.
+An owed-update event for a group pushes the group's current update or message when the FIFO has room and clears the bit, in pipeline order with every other event.
+A later update of a group therefore always carries its current state, and no older selection is ever sent after a newer one.
+
+Update unit
+-----------
+
+The update FIFO and the message FIFO each hold four records behind the output register.
+The engine counts a record as queued in cycle 5, so it tests for two free places to cover the record in cycle 6.
+``fwd_data`` carries a 14-bit sequence number that counts the updates sent, so forwarding can see a gap.
+A message leaves as two beats on the egress stream, and ``egr_tuser`` carries the direction bit and the group.
+
+Software access
+---------------
+
+The bridge passes every AHB transfer to ``oam_regs`` in the core domain by a four-phase request and acknowledge handshake through two-flop synchronizers.
+Address, direction and write data are held stable from the request until the acknowledgement returns.
+``oam_regs`` serves registers directly, sends path-entry accesses to the lane that owns the entry, and sends group accesses and commands into the arbiter as software events.
+Read data and the response return with the acknowledgement.
+The core performs a request only when its synchronized request is high and its acknowledge is low, and it abandons a request whose request line falls before the access ends.
+
+Time base
+---------
+
+The microsecond tick comes every ``PRESCALE`` cycles (reset 104).
+For each interval code, a counter of microseconds produces the eighth ticks of the interval table, and a 6-bit eighth count advances at each of them.
+The testbench shortens time by lowering ``PRESCALE``; every microsecond figure then counts ticks.
+
+Clocks and resets
+-----------------
+
+``clk`` (9.615 ns) clocks everything except the AHB bridge, which runs on ``hclk`` (20 ns).
+The two clocks are asynchronous, and only the handshake and the reset and status synchronizers cross between them.
+``rst_n`` is asserted asynchronously and released through ``oam_reset_sync``.
+It is also synchronized into the ``hclk`` domain with asynchronous assertion, so that the bridge answers ERROR as soon as the core enters reset.
+The initialization-done flag crosses into the ``hclk`` domain through ``oam_sync``.
+``hresetn`` is released synchronously to ``hclk``, as AHB defines it, and enters no synchronizer.
+
+Test modes
+----------
+
+Every flop is a scan flop, in 16 chains that never mix ``clk`` and ``hclk`` and never end on a synchronizer's first stage.
+The chains are stitched by placement.
+In mode ``shift`` both clocks run at 25 MHz, ``scan_en`` is timed as an input, and ``test_mode`` bypasses the reset synchronizer.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
+The scan ports stand in the RTL with the outputs tied low until stitching replaces them.
