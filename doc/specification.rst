@@ -192,8 +192,26 @@ A frame record that finds the lookup queue full is dropped and counted, which ca
 Update rules
 ~~~~~~~~~~~~
 
-Each access reads the entry, merges, and writes the result back three cycles later.
-Accesses to one entry that overlap in the pipeline are forwarded, so each sees the result of the one before it, in the order of their read cycles.
+Each access reads the entry, merges, and presents the result to port 0 four cycles after its read.
+Accesses to one entry that are read up to four cycles apart are forwarded, so each sees the result of the one before it, in the order of their read cycles.
+Every access is a forwarding source, including reads, messages and sweep visits that change nothing, because its result is the entry's current word.
+
+.. table:: Lane pipeline (R is the cycle in which the read address goes to port 1)
+
+   =====  =========  =============================================================================
+   Cycle  Stage      Work
+   =====  =========  =============================================================================
+   R      read       Sweep entry in even cycles; in odd cycles a software access, else the head of the lookup queue
+   R+1    address    Address in the wrapper's register
+   R+2    compare    Macro reads after the falling edge; the entry is compared with the accesses read in R-1 to R-4, and the nearest match is registered as a one-hot select
+   R+3    capture    Word in the wrapper's output register; the forward multiplexer picks the bank or an earlier result; software fields and the stamp are merged
+   R+4    merge      Defect fields take the result of R-1's access; LOC, RDI, pending, reports and drops are decided; the event is pushed and the write presented
+   R+5    result     Result held for forwarding; ``sw_done``, counts and ``sweep_done`` leave the lane
+   =====  =========  =============================================================================
+
+The first cycle after ``rst_n`` is released is even.
+The initialization pass writes entry ``k`` in cycle ``k``, the lane's initialization is done from cycle 512, and the sweep reads entry ``n`` in cycle ``512 + 2n + 1024m``.
+A software access is issued in the first odd cycle after its request, so it is answered six or seven cycles after the request.
 
 A CC frame on an enabled path sets ``stamp`` to the current eighth count of the path's interval.
 If ``loc`` was set, it clears ``loc`` and reports the change.
@@ -230,7 +248,8 @@ Events
    31:0    data      Defect: bit 0 ``loc``; message: payload word; timer: bit 0 WTR pass, bit 1 refresh pass; software: write data or command
    ======  ========  ===============================================================
 
-The event queue of each lane holds eight events.
+The event queue of each lane holds eight events, counting its output register, and counts as full while it holds eight, because ``event_ready`` comes from a register across the die.
+An event leaves the lane queue five cycles after its bank read.
 
 Event arbiter
 -------------
