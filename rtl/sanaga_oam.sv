@@ -236,7 +236,14 @@ module sanaga_oam
     .count_message  (count_message)
   );
 
-  assign init_done = (&lane_init_done) & engine_init_done;
+  // register the initialization flag once, ahead of its crossing into hclk
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      init_done <= 1'b0;
+    end else begin
+      init_done <= (&lane_init_done) & engine_init_done;
+    end
+  end
 
   // software access
   logic        req;
