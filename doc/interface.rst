@@ -74,7 +74,8 @@ The payload word is bytes 4 to 7.
 The length is counted from ``ing_tkeep`` on the last beat, whose set bits must be contiguous from bit 7.
 A 28-byte CC frame is four beats with ``ing_tkeep`` 0xF0 on the last; a 12-byte PSC or RPS message is two beats with 0xF0 on the last.
 A frame with a wrong header, an unknown channel type, or another length is discarded and counted in ``CNT_DISCARDS``.
-So is a frame for a lane that does not exist, a frame on a disabled path, and every beat that arrives before initialization ends.
+So is a frame for a lane that does not exist, a frame on a disabled path, and a frame whose first beat arrives before initialization ends.
+Every beat before the last must have ``ing_tkeep`` 0xFF, and the reserved byte of the header is ignored.
 
 Forwarding updates
 ------------------
@@ -159,6 +160,8 @@ The ranking, the states and the messages are in the specification (group engine)
    Switch after a working-path failure        12 ms for the 3.3 ms interval; always within 50 ms
    ========================================  ======================================================
 
+An update is sent when a group's selected path or port state changes, and after every write of its group word.
+Its state field is the state at that moment, so it can lag later state changes that keep the selection.
 When the update FIFO is full (``fwd_ready`` low), updates are owed, not lost.
 Once the link takes updates again, each group whose update was owed sends one update with its state at that time.
 Messages are handled in the same way on the egress link.
@@ -168,6 +171,8 @@ Registers
 
 All registers are 32 bits wide.
 Only word transfers (``ahb_hsize`` 2) to word-aligned addresses are accepted; any other transfer gets ERROR.
+So does a write to a read-only register or to a switchover byte, a read of the command space, an address that the tables below do not list (0x0014 to 0x001C among them), and a path entry of a lane that does not exist.
+An OKAY write returns read data 0.
 Reserved bits read 0 and ignore writes.
 
 .. table:: Address map
@@ -194,17 +199,18 @@ Reserved bits read 0 and ignore writes.
    0x000C   ``WTR_TIME``        RW    2841         Bits 14:0: wait-to-restore in units of 32 timer passes (105.6 ms)
    0x0010   ``REFRESH_PASSES``  RW    1515         Bits 11:0: timer passes between refreshes (0 acts as 1)
    0x0020   ``CNT_BEATS``       RO    0            Ingress beats taken
-   0x0024   ``CNT_FRAMES``      RO    0            Frames passed to a lane and not discarded there
+   0x0024   ``CNT_FRAMES``      RO    0            Frames taken by a lane (not discarded or dropped)
    0x0028   ``CNT_DISCARDS``    RO    0            Frames discarded
    0x002C   ``CNT_DROPS``       RO    0            Frame records and messages dropped at a full queue
    0x0030   ``CNT_SWEEPS``      RO    0            Completed sweeps of the path banks (one every 1,024 cycles)
    0x0034   ``CNT_UPDATES``     RO    0            Forwarding updates transferred
    0x0038   ``CNT_MESSAGES``    RO    0            Messages transferred
-   0x003C   ``CNT_OWED``        RO    0            Updates and messages that became owed
+   0x003C   ``CNT_OWED``        RO    0            Engine decisions that left an owed bit set, retries included
    =======  ==================  ====  ===========  ==================================================
 
 ``STATUS`` reads 1 in bit 0 whenever an access gets OKAY, because accesses get ERROR until initialization ends.
-Counters wrap at 2^32 and are cleared only by ``rst_n``.
+Counters wrap at 2^32, are cleared only by ``rst_n``, and lag the events that they count by a few cycles.
+Every frame is counted once, in ``CNT_FRAMES``, ``CNT_DISCARDS`` or ``CNT_DROPS``.
 The bit layouts of path entries, group words and switchover bytes are in the specification (memories).
 
 A path-entry write takes bits 31:16 and bit 0 of the data and keeps the lane-owned bits.
@@ -250,8 +256,9 @@ Resets
                   cycles        counters. Open and new AHB accesses get ERROR until initialization
                   (80 ns)       ends, and none of them is performed.
    ``hresetn``    4 ``hclk``    Clears the bridge. An access cut short may or may not have been
-                  cycles        performed. The core keeps running, and the first transfer after
-                  (80 ns)       the release is accepted.
+                  cycles        performed: the core finishes an access that it has started. The
+                  (80 ns)       core keeps running, and the first transfer after the release is
+                                accepted.
    =============  ============  =================================================================
 
 The ``rst_n`` minimum covers the reset synchronizer in the ``hclk`` domain (asserted at once) and the two-cycle synchronizer in the core domain.

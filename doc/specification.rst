@@ -147,7 +147,7 @@ Initialization
 ~~~~~~~~~~~~~~
 
 After ``rst_n`` is released, an initialization pass writes 0 to every word of every table.
-It takes 1,024 cycles, the length of the switchover banks, and the path and group banks finish within it.
+It takes 1,024 cycles, the length of the switchover banks, and the path and group banks finish in the first 512.
 Ingress beats are discarded and counted until the pass ends, and the bridge answers ERROR to every access until then.
 
 Frames and the parser
@@ -257,6 +257,8 @@ Event arbiter
 The arbiter grants one event per cycle, round-robin over the lane queues, the timer and the software request, so each of these sources is served at least once in ``NUM_LANES + 2`` cycles while it has an event.
 The owed-update scan has the lowest priority and takes only cycles that no other source wants.
 Because the engine never waits, a lane queue drains at one event in ten cycles or better with eight lanes.
+Each lane has a one-entry transport register next to the arbiter with a registered ready, so one lane moves at most one event in two cycles.
+A source's taken pulse rises one cycle after its grant, together with ``engine_valid``, and the arbiter passes that source over in that cycle.
 
 The timer visits the groups in order, 2,048 visits in every timer pass of 3.3 ms.
 A visit is due at every microsecond tick in which a 12-bit accumulator, advanced by 2,048 per tick, passes 3,300.
@@ -264,8 +266,10 @@ The accumulator advances only while no visit waits for the arbiter, so with a sm
 Every 32nd pass is a WTR pass, in which each visit decrements a running WTR count.
 Every ``REFRESH_PASSES``-th pass (reset 1,515, about 5 s) is a refresh pass, in which each enabled group sends its current message again.
 
-The owed-update scan starts when the update unit reports that an owed bit was set and both FIFOs have room.
-It then offers an owed-update event for each group in turn, 2,048 in all, and starts again if an owed bit was set during the pass.
+The engine pulses ``owed_set`` whenever a decision leaves an owed bit set, including an owed-update event that still finds no room.
+Each pulse reloads the scan with a pass of 2,048 visits from its current group.
+The scan offers one owed-update event per cycle while no other source requests and both FIFOs have room.
+A pass that ends while a group is still owed is therefore always followed by another.
 
 Group engine
 ------------
@@ -279,18 +283,21 @@ Pipeline
    Cycle  Stage
    =====  ==========================================================================
    0      Event leaves the lane queue
-   1      Transport register next to the arbiter
-   2      Arbiter winner registered
-   3      Group-table and switchover-table read addresses at the macros (port 1)
-   4      Read data captured after the falling edge
-   5      Forward, evaluate, next state registered
-   6      Write back (port 0); update and message records registered
-   7      ``fwd_valid`` and ``fwd_data`` driven from the output register
+   1      Transport register next to the arbiter; round-robin select
+   2      Winner registered; read addresses presented to both tables (group bank ``group[1:0]``, address ``group[10:2]``; switchover bank ``group[0]``, address ``group[10:1]``)
+   3      Addresses at the macros; event decoded
+   4      Words read after the falling edge and captured; the group compared with the four events ahead, and the newest of the results two to four events ahead pre-selected
+   5      Forward multiplexer (previous event's result, else the pre-selected result, else the macro) and state evaluation, registered
+   6      Repeats and owed bits resolved; update and message decided and registered in the update unit; both tables written back on port 0
+   7      ``fwd_valid`` and ``fwd_data``, or the first egress beat, from the output registers; software answer
+   8      Write reaches the array after the falling edge
    =====  ==========================================================================
 
 The engine takes one event in every cycle and never stalls.
-An event on a group that is still in cycles 5 or 6, or whose write is in the same cycle as this event's read, takes the group word and switchover byte from the pipeline instead of the macro.
+Events one to four apart on one group are forwarded; at four apart the macro read collides with the write and is never used, and from five apart the macro read is correct.
 The forwarding selects are compared and registered in cycle 4, so the one-cycle loop in cycle 5 holds only the forward multiplexer and the state evaluation.
+Repeats and owed bits have their own one-cycle forward in cycle 6.
+Events that arrive before initialization ends are dropped; only the timer can send them.
 Both tables are read and written by the engine alone, so software accesses and owed updates see the same order as events.
 
 Linear protection (PSC)
@@ -316,15 +323,22 @@ The higher-ranked of the two decides the next state, and the local request wins 
    NR               Normal, see below working
    ===============  ================  ===========
 
-When ``sf_work`` clears while the state is Protect (failure) and no request above WTR remains, the next state is WTR with ``wtr`` loaded from ``WTR_TIME`` in a revertive group, or DNR in a non-revertive group.
-A remote WTR or DNR decides as in the table, with no local count running.
-The WTR count is decremented by timer visits in WTR passes, and reaching zero ends the local WTR request.
-The clear command removes ``admin``; a command of lower rank than the deciding request is stored and takes effect when the higher one ends.
+A group in Protect (failure) leaves it through WTR, with ``wtr`` loaded from ``WTR_TIME``, in a revertive group, or through DNR in a non-revertive one.
+This happens when ``sf_work`` clears, and also when the remote request falls to NR or DNR while no local request of MS or above remains.
+The second rule covers a failure seen at both ends: without it, the end whose own failure cleared first would return to working without waiting, as the two-end model showed.
+With ``WTR_TIME`` at zero a revertive group goes straight to Normal.
+``wtr`` is loaded when WTR is entered and is zero in every other state, and a remote WTR or DNR decides as in the table with no local count running.
+The count is decremented by timer visits in WTR passes, and reaching zero ends the local WTR request.
+A new command replaces the one in force, and the clear command removes it.
+A disabled group ignores defects, messages, commands and timer visits.
+PSC events act only on linear groups and RPS events only on ring groups, and unknown request codes are ignored.
 
-The message sent is the local request when it decides, else NR.
+The message is computed from the evaluated word: the local request if it ranks at least as high as the remote one, else NR; a group in DNR sends DNR.
 FPath is 1 for FS, SF, MS, WTR and DNR and 0 otherwise, Path is the selected path, PT is 2 (bidirectional) and R is ``revertive``.
-A message is sent when its content changes, then twice more on the next two timer visits (``repeats``), and once on every refresh pass.
-A forwarding update is sent when the selected path changes, and after a software write of the group.
+A message is sent when its content changes, then on the next two timer visits (``repeats``, decremented by each visit whether the message is sent or owed), and on every refresh pass for every enabled group.
+A forwarding update is sent when the selected path changes, and after every software write of the group.
+A software write that leaves the group enabled also sends its message, with ``repeats`` reloaded.
+Because updates follow the selection, the state field of the last update can lag the group's state (Protect (failure) to WTR sends none).
 
 Ring protection (RPS)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -332,6 +346,7 @@ Ring protection (RPS)
 Ring groups run a reduced form of the RPS protocol of MPLS-TP shared-ring protection (RFC 8227, Section 5), for the node's two spans.
 The local request is LP if ``admin`` is LO; else FS if ``admin`` is FS; else SF if ``sf_work`` or ``sf_prot``; else MS if ``admin`` is MS; else WTR in state Pending with ``wtr`` not zero; else NR.
 FS and MS act on the west span.
+In Switch the west span is blocked for FS, MS and a west SF, and the east span for an east SF.
 
 .. table:: Ring states
 
@@ -341,12 +356,14 @@ FS and MS act on the west span.
    Idle       no request, or LP                            both forward        short way
    Switch     local FS, SF or MS decides                   failed span blocked long way
    Pass       remote FS, SF or MS decides                  both forward        long way
-   Pending    local request drops below WTR after Switch   both forward        long way
+   Pending    a Switch held for SF ends                    both forward        long way
    =========  ===========================================  ==================  ===========
 
+A Switch held for FS or MS returns to Idle at once when the command clears, as any Switch does with ``WTR_TIME`` at zero.
 A remote WTR keeps a node in Pass, and a remote NR with no local request returns it to Idle.
 Pending ends in Idle when ``wtr`` reaches zero.
-The node sends its local request away from the failed span (east when the west span failed), or NR toward the span that a remote request came from.
+In Switch the node sends its request east when the west span is blocked and west otherwise; in Pending it sends WTR east; in Idle and Pass it sends toward the span of the last received request.
+RPS messages carry zero in the FPath and Path fields.
 A forwarding update is sent when the selected way or either port state changes.
 
 Owed updates
@@ -361,7 +378,10 @@ Update unit
 -----------
 
 The update FIFO and the message FIFO each hold four records behind the output register.
-The engine counts a record as queued in cycle 5, so it tests for two free places to cover the record in cycle 6.
+Records are decided in cycle 6 and registered by the update unit in the same cycle, so none is in flight.
+``update_room`` and ``message_room`` are registers that mean that, after this cycle's push and transfer, at most four of the five places (output register and four FIFO entries) are used.
+A message holds the output register until its second beat leaves.
+The first update after ``rst_n`` carries sequence number 0.
 ``fwd_data`` carries a 14-bit sequence number that counts the updates sent, so forwarding can see a gap.
 A message leaves as two beats on the egress stream, and ``egr_tuser`` carries the direction bit and the group.
 
