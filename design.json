@@ -9,6 +9,7 @@
     "rtl/oam_sram_1024x8.sv",
     "rtl/oam_timebase.sv",
     "rtl/oam_parser.sv",
+    "rtl/oam_lane_queue.sv",
     "rtl/oam_lane.sv",
     "rtl/oam_event_arb.sv",
     "rtl/oam_group_engine.sv",
@@ -19,25 +20,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.615, "target_ns": 9.615},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "sanaga_oam_tb",
-    "files": ["model/oam_model.sv", "tb/sanaga_oam_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "model/oam_model.sv",
+      "tb/sanaga_oam_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/oam_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sanaga_oam.func.sdc"]},
-  "goal": {"figure": "bench_max_switch_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sanaga_oam.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_switch_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

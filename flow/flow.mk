@@ -1,0 +1,151 @@
+# Layout flow targets
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_THREADS ?= $(or $(THREADS),8)
+TIME ?= /usr/bin/time -f 'elapsed %e s, peak %M kB'
+
+DESIGN_TOP := sanaga_oam
+NUM_LANES ?= 8
+DESIGN_PARAMETERS := NUM_LANES=$(NUM_LANES)
+
+# sources, in the order that the design description gives
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/sanaga_oam.func.sdc
+SHIFT_SDC := constraints/sanaga_oam.shift.sdc
+COMMON_SDC := constraints/sanaga_oam.common.sdc
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# kit views
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SLOW_STDCELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_STDCELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF_FILE := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+SRAM_KIT_LIBS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_TT_1p8V_25C.lib)
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
+
+# build folders
+BUILD_DIR ?= build/flow
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOW_SDC := $(BUILD_DIR)/$(DESIGN_TOP).flow.sdc
+VIEW_DIR := $(BUILD_DIR)/views
+ORFS_DIR := $(BUILD_DIR)/orfs
+RESULTS := $(ORFS_DIR)/results/sky130hd/$(DESIGN_TOP)/base
+REPORTS := $(ORFS_DIR)/reports/sky130hd/$(DESIGN_TOP)/base
+LOGS := $(ORFS_DIR)/logs/sky130hd/$(DESIGN_TOP)/base
+
+# The repair steps read SRAM views without the 0.04 ns pin limit; synthesis and sign-off read the kit's.
+SRAM_LIBS := $(SRAM_KIT_LIBS)
+SRAM_REPAIR_LIBS := $(foreach master,$(SRAM_MASTERS),$(VIEW_DIR)/$(master)_TT_1p8V_25C.lib)
+
+export FLOW_ROOT := $(CURDIR)
+export SRAM_LEFS SRAM_REPAIR_LIBS SLOW_STDCELL_LIB FAST_STDCELL_LIB
+export DESIGN_SDC := $(abspath $(FLOW_SDC))
+export SANAGA_NETLIST := $(abspath $(SYNTH_NETLIST))
+
+include flow/config.mk
+include tools/tools.mk
+
+.PHONY: synth floorplan place place-timing grt cts route-grt route views floorplan-check utilization power-sources picture early equivalence flow-clean
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl
+	$(SYNTH_RECIPE)
+
+# Prove the synthesized netlist equal to the RTL.
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
+equivalence: $(SYNTH_NETLIST)
+	$(EQUIV_RECIPE)
+
+$(VIEW_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_views.sh
+	mkdir -p $(VIEW_DIR)
+	flow/sram_views.sh $< $@
+
+views: $(SRAM_REPAIR_LIBS)
+
+# The stock flow reads the constraints through a file of its own, which sources the committed one, so
+# that source lines inside count from the constraints folder wherever the flow copies it.
+$(FLOW_SDC): $(FUNC_SDC) $(COMMON_SDC)
+	mkdir -p $(dir $@)
+	echo "source $(abspath $(FUNC_SDC))" > $@
+
+# Hand the netlist to the stock flow as if its own synthesis had made it. Marking its first synthesis
+# step done keeps it from running again, and a new netlist or new constraints start the layout anew.
+synth: $(SYNTH_NETLIST) $(FLOW_SDC) views
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	$(ORFS_MAKE) $(abspath $(RESULTS))/clock_period.txt
+	if [ ! -e $(RESULTS)/1_1_yosys_canonicalize.rtlil ] || \
+	   [ -n "$$(find $(SYNTH_NETLIST) $(FLOW_SDC) $(RESULTS)/clock_period.txt -newer $(RESULTS)/1_1_yosys_canonicalize.rtlil)" ]; then \
+		touch $(RESULTS)/1_1_yosys_canonicalize.rtlil; \
+		cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v; \
+		cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc; \
+	fi
+	$(ORFS_MAKE) synth
+
+floorplan: synth
+	$(ORFS_MAKE) floorplan
+
+place: floorplan
+	$(ORFS_MAKE) place
+
+# The trial route runs on the placed layout, before the clock tree.
+grt: place
+	TRIAL_DB=$(RESULTS)/3_place.odb TRIAL_RESULTS=$(RESULTS) TRIAL_REPORTS=$(REPORTS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	$(PNR_SCRIPT) flow/trial_route.tcl 2>&1 | tee $(LOGS)/3_7_trial_route.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Time the placed layout at the slow corner alone, with the kit's SRAM views, as sign-off does.
+place-timing: place
+	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=$(abspath $(FUNC_SDC)) SRAM_TIMING_LIBS="$(SRAM_KIT_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	$(PNR_SCRIPT) flow/placed_timing.tcl 2>&1 | tee $(REPORTS)/3_place_timing.rpt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Hold the placed layout and these settings to the floorplan and scan targets.
+CHECK_LAYOUT ?= $(RESULTS)/3_place.odb
+floorplan-check:
+	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+	$(PNR_SCRIPT) scripts/floorplan_check.tcl
+
+utilization:
+	UTIL_LAYOUT=$(CHECK_LAYOUT) UTIL_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+	$(PNR_SCRIPT) scripts/utilization.tcl
+
+# Print the supply feed points for the sign-off configuration.
+power-sources:
+	SOURCES_LAYOUT=$(CHECK_LAYOUT) $(PNR_SCRIPT) scripts/power_sources.tcl
+
+# Sign-off reads layouts as DEF.
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+picture: $(RESULTS)/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/3_place.png \
+	PICTURE_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+	klayout -zz -r scripts/layout_picture.py
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/sanaga_oam.toml --early $< --out $(BUILD_DIR)/signoff_early
+
+cts: place
+	$(ORFS_MAKE) cts
+
+# The stock global route after the clock tree, with the same channel count and opening report.
+route-grt: cts
+	$(ORFS_MAKE) grt
+
+route: place
+	$(ORFS_MAKE) route
+
+# Restart from one stage: make redo-STAGE, for instance redo-3_3_place_gp.
+redo-%:
+	$(ORFS_MAKE) do-$*
+
+flow-clean:
+	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR)

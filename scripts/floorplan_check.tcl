@@ -1,0 +1,276 @@
+# Floorplan and scan check
+
+set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
+source [file join $flow_dir macros.tcl]
+source [file join $flow_dir scan_trace.tcl]
+
+# Read the layout, a database or a DEF with its LEF files.
+set layout $::env(CHECK_LAYOUT)
+if {[file extension $layout] eq ".def"} {
+    foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+    read_def $layout
+} else {
+    read_db $layout
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set halo $::env(MACRO_HALO)
+set depth $::env(MOUTH_DEPTH)
+set util_max [expr {[info exists ::env(UTIL_MAX)] ? $::env(UTIL_MAX) : 58.0}]
+set misses 0
+
+# Report one check and count a miss.
+proc verdict {name ok detail} {
+    global misses
+    puts [format "check: %-12s %-4s %s" $name [expr {$ok ? "ok" : "MISS"}] $detail]
+    if {!$ok} { incr misses }
+}
+
+proc microns {box dbu} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / $dbu} }
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set groups [sanaga_macro_groups]
+set macros [concat {*}[dict values $groups]]
+set core [microns [$block getCoreArea] $dbu]
+set die [microns [$block getDieArea] $dbu]
+lassign $die die_x0 die_y0 die_x1 die_y1
+
+# routing layers
+set low $::env(MIN_ROUTING_LAYER)
+set high $::env(MAX_ROUTING_LAYER)
+verdict layers [expr {$low eq "met1" && $high eq "met4"}] "signal routing $low to $high"
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $high] getRoutingLevel]
+set above {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend above [$bterm getName] }
+        }
+    }
+}
+set guided 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        incr guided
+        if {[[$guide getLayer] getRoutingLevel] > $top_level} { lappend above [$net getName]; break }
+    }
+}
+verdict layers [expr {![llength $above]}] "[llength $above] signal pins or routes above $high ([lrange $above 0 2]); $guided route guides read"
+set strap_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { lappend strap_layers [[$box getTechLayer] getName] }
+        }
+    }
+}
+set strap_layers [lsort -unique $strap_layers]
+verdict grid [expr {"met4" in $strap_layers && "met5" in $strap_layers && "met1" in $strap_layers}] "supply layers {$strap_layers}"
+
+# utilization
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER" || [string match -nocase *decap* [$master getName]]} continue
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+}
+lassign $core core_x0 core_y0 core_x1 core_y1
+set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free}]
+verdict utilization [expr {$utilization <= $util_max}] [format "%.1f%% of the core less the macros (at most %.0f%%, planned 53%%)" $utilization $util_max]
+
+# macros: orientation, grid, core and overlaps
+set bad {}
+foreach inst $macros {
+    set box [sanaga_box $inst]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    if {$orient ni {R0 MX MY R180}} { lappend bad "[$inst getName] $orient" }
+    if {$x % 5 || $y % 5} { lappend bad "[$inst getName] off the 5 nm grid" }
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} { lappend bad "[$inst getName] [$inst getPlacementStatus]" }
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} { lappend bad "[$inst getName] outside the core" }
+    foreach other $macros {
+        if {$other ne $inst && [overlap $box [sanaga_box $other]]} { lappend bad "[$inst getName] overlaps [$other getName]" }
+    }
+}
+lassign [dict get $groups SW] north south
+if {[lindex [sanaga_box $north] 1] < [lindex [sanaga_box $south] 1]} { lassign [list $south $north] north south }
+if {[$north getOrient] ni {R0 MY}} { lappend bad "[$north getName] turns port 0 away from the band" }
+if {[$south getOrient] ni {MX R180}} { lappend bad "[$south getName] turns port 0 away from the band" }
+verdict macros [expr {![llength $bad]}] "[llength $macros] macros; [lrange $bad 0 3]"
+
+# channels and keep-outs
+set narrow {}
+foreach channel [sanaga_channels] {
+    lassign $channel column x0 y0 x1 y1
+    if {$y1 - $y0 < 100.0} { lappend narrow [format "%s %.1f um" $column [expr {$y1 - $y0}]] }
+}
+verdict channels [expr {![llength $narrow]}] "[llength [sanaga_channels]] channels of at least 100 um; narrow: $narrow"
+
+set soft {}
+set hard {}
+foreach blockage [$block getBlockages] {
+    set box [microns [$blockage getBBox] $dbu]
+    if {[$blockage isSoft]} { lappend soft $box } else { lappend hard $box }
+}
+set open_mouths 0
+foreach channel [sanaga_channels] {
+    lassign $channel column x0 y0 x1 y1
+    foreach mouth [list [list $x0 $y0 [expr {$x0 + $depth}] $y1] [list [expr {$x1 - $depth}] $y0 $x1 $y1]] {
+        set covered 0
+        foreach box $soft { if {[overlap $box $mouth]} { set covered 1 } }
+        if {!$covered} { incr open_mouths }
+    }
+}
+verdict mouths [expr {$open_mouths == 0}] "[llength $soft] soft blockages; $open_mouths channel mouths uncovered"
+
+set intruders {}
+foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    set box [microns [$inst getBBox] $dbu]
+    foreach macro $macros {
+        lassign [sanaga_box $macro] x0 y0 x1 y1
+        if {[overlap $box [list [expr {$x0 - $halo + 0.01}] [expr {$y0 - $halo + 0.01}] [expr {$x1 + $halo - 0.01}] [expr {$y1 + $halo - 0.01}]]]} {
+            lappend intruders [$inst getName]
+        }
+    }
+    foreach area $hard {
+        if {[overlap $box $area]} { lappend intruders [$inst getName] }
+    }
+}
+verdict keepouts [expr {![llength $intruders]}] "[llength $intruders] cells in macro halos of $halo um or hard blockages ([lrange $intruders 0 2])"
+
+# Keep the engine's area, band 2 between the switchover tables and beside column C, free of macros.
+set band_west [lindex [sanaga_column_box B] 2]
+set band_east [lindex [sanaga_column_box C] 0]
+set engine [list [expr {($band_west + $band_east) / 2}] [lindex [sanaga_box $south] 3] $band_east [lindex [sanaga_box $north] 1]]
+set blocked {}
+foreach macro $macros {
+    if {[overlap $engine [sanaga_box $macro]]} { lappend blocked [$macro getName] }
+}
+set inside 0
+set total 0
+foreach inst $cells {
+    if {![string match u_engine.* [$inst getName]]} continue
+    incr total
+    lassign [microns [$inst getBBox] $dbu] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    lassign $engine ex0 ey0 ex1 ey1
+    if {$x >= $ex0 && $x <= $ex1 && $y >= $ey0 && $y <= $ey1} { incr inside }
+}
+verdict engine [expr {![llength $blocked]}] [format "area {%.0f %.0f %.0f %.0f} overlaps {%s}; %d of %d engine cells in it" {*}$engine $blocked $inside $total]
+
+# pins by edge
+set west [lindex [sanaga_column_box A] 2]
+set east [lindex [sanaga_column_box B] 0]
+set wrong {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lassign [$bterm getFirstPinLocation] ok x y
+    if {!$ok} { lappend wrong "$name unplaced"; continue }
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    if {[string match ing_* $name]} {
+        set ok [expr {abs($x - $die_x0) < 1.0}]
+        set column A
+    } elseif {[string match fwd_* $name] || [string match egr_* $name]} {
+        set ok [expr {abs($x - $die_x1) < 1.0}]
+        set column C
+    } else {
+        set ok [expr {abs($y - $die_y1) < 1.0 && $x > $west && $x < $east}]
+        set column ""
+    }
+    if {$ok && $column ne ""} {
+        set ok 0
+        foreach channel [lsearch -all -inline -index 0 [sanaga_channels] $column] {
+            if {$y > [lindex $channel 2] && $y < [lindex $channel 4]} { set ok 1 }
+        }
+    }
+    if {!$ok} { lappend wrong [format "%s at (%.1f, %.1f)" $name $x $y] }
+}
+verdict pins [expr {![llength $wrong]}] "[llength $wrong] pins off their edge ([lrange $wrong 0 2])"
+
+# scan chains
+set flops [scan_flops $block]
+set first_stages [scan_first_stages $flops]
+set plain 0
+foreach inst [$block getInsts] {
+    if {[regexp {__e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]} { incr plain }
+}
+set chained [dict create]
+set faults {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$out eq "NULL"} { lappend faults "no scan_out\[$chain\]"; continue }
+    set source [scan_data_source [$out getNet]]
+    set members {}
+    while {[string match *dbInst $source] && [dict exists $flops $source] && ![dict exists $chained $source]} {
+        dict set chained $source $chain
+        lappend members $source
+        set source [scan_data_source [[$source findITerm SCD] getNet]]
+    }
+    if {$source ne "scan_in\[$chain\]"} { lappend faults "chain $chain reaches no scan_in\[$chain\]"; continue }
+    set members [lreverse $members]
+    set domains [lsort -unique [lmap inst $members { lindex [dict get $flops $inst] 0 }]]
+    if {[llength $domains] != 1} { lappend faults "chain $chain mixes $domains" }
+    if {[lindex $members end] in $first_stages} { lappend faults "chain $chain ends on a synchronizer's first stage" }
+    set rising 0
+    foreach inst $members {
+        if {![lindex [dict get $flops $inst] 1]} { set rising 1 } elseif {$rising} { lappend faults "chain $chain shifts a falling-edge flop after a rising one"; break }
+    }
+    puts "check: chain $chain, $domains, [llength $members] flops"
+}
+set loose [expr {[dict size $flops] - [dict size $chained]}]
+verdict chains [expr {![llength $faults] && !$loose && !$plain}] "[dict size $chained] of [dict size $flops] scan flops in 16 chains, $plain plain flops; [lrange $faults 0 2]"
+
+# Check that scan_en reaches every scan enable through a buffer tree, and that no net of it drives more than
+# 200 loads, which a missing tree would (one net to every flop).
+set widest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+set seen 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[scan_is_repeater $inst]} {
+            lappend pending [[scan_output $inst] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr seen
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+verdict scan_en [expr {$widest <= 200 && $seen >= [dict size $flops]}] "tree reaches $seen scan enables, at most $widest loads a net"
+
+if {$misses} {
+    puts "check: $misses checks missed"
+    exit 1
+}
+puts "check: all passed"

@@ -1,0 +1,57 @@
+# Utilization of a placed layout
+
+# Read the layout, a database or a DEF with its LEF files.
+set layout $::env(UTIL_LAYOUT)
+if {[file extension $layout] eq ".def"} {
+    foreach lef $::env(UTIL_LEFS) { read_lef $lef }
+    read_def $layout
+} else {
+    read_db $layout
+}
+set target [expr {[info exists ::env(UTIL_TARGET)] ? $::env(UTIL_TARGET) : 53.0}]
+set margin [expr {[info exists ::env(CORE_MARGIN)] ? $::env(CORE_MARGIN) : 20.0}]
+set aspect 1.4
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+
+# Sum the standard cells (logic, buffers, clock tree and taps) apart from fill and decap, and the macros.
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+    set type [$master getType]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {$type eq "CORE_SPACER" || [string match -nocase *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
+    if {$type eq "CORE_WELLTAP"} { set tap_area [expr {$tap_area + $area}] }
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+}
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# Find the 1.4:1 outline, with the same margins, whose free core area gives the target.
+set needed_core [expr {$cell_area / ($target / 100.0) + $macro_area}]
+set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+set c [expr {4.0 * $margin * $margin - $needed_core}]
+set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set width [expr {$aspect * $height}]
+
+puts [format "utilization: die %.1f x %.1f um, core %.3f mm2, macros %.3f mm2, free %.3f mm2" \
+    [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}] \
+    [expr {$free_area / 1e6}]]
+puts [format "utilization: %d standard cells of %.3f mm2, taps %.3f mm2" $cells [expr {$cell_area / 1e6}] \
+    [expr {$tap_area / 1e6}]]
+puts [format "utilization: %.1f%% of the core less the macros (target %.0f%%); %.1f%% with the macros counted" \
+    $utilization $target $whole]
+puts [format "utilization: %.0f%% would give a die of %.0f x %.0f um" $target $width $height]

@@ -1,0 +1,247 @@
+# Sanaga-OAM sign-off configuration (one flat level)
+include = "signoff/sanaga_oam.limits.toml"
+name = "sanaga_oam-$rev"
+design = "design.json"
+patience = 4
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev/synth/sanaga_oam.v"
+def = "build/$rev/orfs/results/sky130hd/sanaga_oam/base/6_final.def"
+gds = "build/$rev/orfs/results/sky130hd/sanaga_oam/base/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["model/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sanaga_oam.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sanaga_oam.shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*u_bank.u_macro/addr0*", "*u_bank.u_macro/addr1*", "*u_bank.u_macro/wmask0*"]
+reason = "The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns slew that no cell of the library can drive, so these pins are held to the design's 0.75 ns limit of the SDC."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout swaps every flop for its scan twin and stitches 16 chains by location after the first placement; scan_out stands in the RTL tied low and is rewired then."
+
+# Feed points on the met5 strap ends at the west and east die edges, as printed by make power-sources
+# for the 2,920 by 2,085 um outline.
+[power]
+sources.VDD = [
+    ["met5", 1.00, 2061.76],
+    ["met5", 2919.00, 2061.76],
+    ["met5", 1.00, 2020.96],
+    ["met5", 2919.00, 2020.96],
+    ["met5", 1.00, 1980.16],
+    ["met5", 2919.00, 1980.16],
+    ["met5", 1.00, 1939.36],
+    ["met5", 2919.00, 1939.36],
+    ["met5", 1.00, 1898.56],
+    ["met5", 2919.00, 1898.56],
+    ["met5", 1.00, 1857.76],
+    ["met5", 2919.00, 1857.76],
+    ["met5", 1.00, 1816.96],
+    ["met5", 2919.00, 1816.96],
+    ["met5", 1.00, 1776.16],
+    ["met5", 2919.00, 1776.16],
+    ["met5", 1.00, 1735.36],
+    ["met5", 2919.00, 1735.36],
+    ["met5", 1.00, 1694.56],
+    ["met5", 2919.00, 1694.56],
+    ["met5", 1.00, 1653.76],
+    ["met5", 2919.00, 1653.76],
+    ["met5", 1.00, 1612.96],
+    ["met5", 2919.00, 1612.96],
+    ["met5", 1.00, 1572.16],
+    ["met5", 2919.00, 1572.16],
+    ["met5", 1.00, 1531.36],
+    ["met5", 2919.00, 1531.36],
+    ["met5", 1.00, 1490.56],
+    ["met5", 2919.00, 1490.56],
+    ["met5", 1.00, 1449.76],
+    ["met5", 2919.00, 1449.76],
+    ["met5", 1.00, 1408.96],
+    ["met5", 2919.00, 1408.96],
+    ["met5", 1.00, 1368.16],
+    ["met5", 2919.00, 1368.16],
+    ["met5", 1.00, 1327.36],
+    ["met5", 2919.00, 1327.36],
+    ["met5", 1.00, 1286.56],
+    ["met5", 2919.00, 1286.56],
+    ["met5", 1.00, 1245.76],
+    ["met5", 2919.00, 1245.76],
+    ["met5", 1.00, 1204.96],
+    ["met5", 2919.00, 1204.96],
+    ["met5", 1.00, 1164.16],
+    ["met5", 2919.00, 1164.16],
+    ["met5", 1.00, 1123.36],
+    ["met5", 2919.00, 1123.36],
+    ["met5", 1.00, 1082.56],
+    ["met5", 2919.00, 1082.56],
+    ["met5", 1.00, 1041.76],
+    ["met5", 2919.00, 1041.76],
+    ["met5", 1.00, 1000.96],
+    ["met5", 2919.00, 1000.96],
+    ["met5", 1.00, 960.16],
+    ["met5", 2919.00, 960.16],
+    ["met5", 1.00, 919.36],
+    ["met5", 2919.00, 919.36],
+    ["met5", 1.00, 878.56],
+    ["met5", 2919.00, 878.56],
+    ["met5", 1.00, 837.76],
+    ["met5", 2919.00, 837.76],
+    ["met5", 1.00, 796.96],
+    ["met5", 2919.00, 796.96],
+    ["met5", 1.00, 756.16],
+    ["met5", 2919.00, 756.16],
+    ["met5", 1.00, 715.36],
+    ["met5", 2919.00, 715.36],
+    ["met5", 1.00, 674.56],
+    ["met5", 2919.00, 674.56],
+    ["met5", 1.00, 633.76],
+    ["met5", 2919.00, 633.76],
+    ["met5", 1.00, 592.96],
+    ["met5", 2919.00, 592.96],
+    ["met5", 1.00, 552.16],
+    ["met5", 2919.00, 552.16],
+    ["met5", 1.00, 511.36],
+    ["met5", 2919.00, 511.36],
+    ["met5", 1.00, 470.56],
+    ["met5", 2919.00, 470.56],
+    ["met5", 1.00, 429.76],
+    ["met5", 2919.00, 429.76],
+    ["met5", 1.00, 388.96],
+    ["met5", 2919.00, 388.96],
+    ["met5", 1.00, 348.16],
+    ["met5", 2919.00, 348.16],
+    ["met5", 1.00, 307.36],
+    ["met5", 2919.00, 307.36],
+    ["met5", 1.00, 266.56],
+    ["met5", 2919.00, 266.56],
+    ["met5", 1.00, 225.76],
+    ["met5", 2919.00, 225.76],
+    ["met5", 1.00, 184.96],
+    ["met5", 2919.00, 184.96],
+    ["met5", 1.00, 144.16],
+    ["met5", 2919.00, 144.16],
+    ["met5", 1.00, 103.36],
+    ["met5", 2919.00, 103.36],
+    ["met5", 1.00, 62.56],
+    ["met5", 2919.00, 62.56],
+]
+sources.VSS = [
+    ["met5", 1.00, 2041.36],
+    ["met5", 2919.00, 2041.36],
+    ["met5", 1.00, 2000.56],
+    ["met5", 2919.00, 2000.56],
+    ["met5", 1.00, 1959.76],
+    ["met5", 2919.00, 1959.76],
+    ["met5", 1.00, 1918.96],
+    ["met5", 2919.00, 1918.96],
+    ["met5", 1.00, 1878.16],
+    ["met5", 2919.00, 1878.16],
+    ["met5", 1.00, 1837.36],
+    ["met5", 2919.00, 1837.36],
+    ["met5", 1.00, 1796.56],
+    ["met5", 2919.00, 1796.56],
+    ["met5", 1.00, 1755.76],
+    ["met5", 2919.00, 1755.76],
+    ["met5", 1.00, 1714.96],
+    ["met5", 2919.00, 1714.96],
+    ["met5", 1.00, 1674.16],
+    ["met5", 2919.00, 1674.16],
+    ["met5", 1.00, 1633.36],
+    ["met5", 2919.00, 1633.36],
+    ["met5", 1.00, 1592.56],
+    ["met5", 2919.00, 1592.56],
+    ["met5", 1.00, 1551.76],
+    ["met5", 2919.00, 1551.76],
+    ["met5", 1.00, 1510.96],
+    ["met5", 2919.00, 1510.96],
+    ["met5", 1.00, 1470.16],
+    ["met5", 2919.00, 1470.16],
+    ["met5", 1.00, 1429.36],
+    ["met5", 2919.00, 1429.36],
+    ["met5", 1.00, 1388.56],
+    ["met5", 2919.00, 1388.56],
+    ["met5", 1.00, 1347.76],
+    ["met5", 2919.00, 1347.76],
+    ["met5", 1.00, 1306.96],
+    ["met5", 2919.00, 1306.96],
+    ["met5", 1.00, 1266.16],
+    ["met5", 2919.00, 1266.16],
+    ["met5", 1.00, 1225.36],
+    ["met5", 2919.00, 1225.36],
+    ["met5", 1.00, 1184.56],
+    ["met5", 2919.00, 1184.56],
+    ["met5", 1.00, 1143.76],
+    ["met5", 2919.00, 1143.76],
+    ["met5", 1.00, 1102.96],
+    ["met5", 2919.00, 1102.96],
+    ["met5", 1.00, 1062.16],
+    ["met5", 2919.00, 1062.16],
+    ["met5", 1.00, 1021.36],
+    ["met5", 2919.00, 1021.36],
+    ["met5", 1.00, 980.56],
+    ["met5", 2919.00, 980.56],
+    ["met5", 1.00, 939.76],
+    ["met5", 2919.00, 939.76],
+    ["met5", 1.00, 898.96],
+    ["met5", 2919.00, 898.96],
+    ["met5", 1.00, 858.16],
+    ["met5", 2919.00, 858.16],
+    ["met5", 1.00, 817.36],
+    ["met5", 2919.00, 817.36],
+    ["met5", 1.00, 776.56],
+    ["met5", 2919.00, 776.56],
+    ["met5", 1.00, 735.76],
+    ["met5", 2919.00, 735.76],
+    ["met5", 1.00, 694.96],
+    ["met5", 2919.00, 694.96],
+    ["met5", 1.00, 654.16],
+    ["met5", 2919.00, 654.16],
+    ["met5", 1.00, 613.36],
+    ["met5", 2919.00, 613.36],
+    ["met5", 1.00, 572.56],
+    ["met5", 2919.00, 572.56],
+    ["met5", 1.00, 531.76],
+    ["met5", 2919.00, 531.76],
+    ["met5", 1.00, 490.96],
+    ["met5", 2919.00, 490.96],
+    ["met5", 1.00, 450.16],
+    ["met5", 2919.00, 450.16],
+    ["met5", 1.00, 409.36],
+    ["met5", 2919.00, 409.36],
+    ["met5", 1.00, 368.56],
+    ["met5", 2919.00, 368.56],
+    ["met5", 1.00, 327.76],
+    ["met5", 2919.00, 327.76],
+    ["met5", 1.00, 286.96],
+    ["met5", 2919.00, 286.96],
+    ["met5", 1.00, 246.16],
+    ["met5", 2919.00, 246.16],
+    ["met5", 1.00, 205.36],
+    ["met5", 2919.00, 205.36],
+    ["met5", 1.00, 164.56],
+    ["met5", 2919.00, 164.56],
+    ["met5", 1.00, 123.76],
+    ["met5", 2919.00, 123.76],
+    ["met5", 1.00, 82.96],
+    ["met5", 2919.00, 82.96],
+    ["met5", 1.00, 42.16],
+    ["met5", 2919.00, 42.16],
+]
