@@ -1,0 +1,73 @@
+# Tools of the flow
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+EQUIV_WALL ?= 1800
+space := $(subst ,, )
+comma := ,
+
+# Run one Tcl script in the layout tool, with the given threads.
+PNR_SCRIPT = $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS)
+
+# The stock flow runs on the layout tool.
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(ORFS_DIR)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(FLOW_THREADS)
+
+# synthesis into SYNTH_DIR
+define SYNTH_RECIPE
+mkdir -p $(SYNTH_DIR)
+DESIGN_TOP=$(DESIGN_TOP) \
+DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" \
+SYNTH_DIR=$(SYNTH_DIR) \
+SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_EFFORT=$(SYNTH_EFFORT) \
+SYNTH_STDCELL_LIB=$(SLOW_STDCELL_LIB) \
+SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+SYNTH_TECH_LEF=$(TECH_LEF_FILE) \
+SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+SYNTH_RTL_FILES="$(RTL_FILES)" \
+SYNTH_SDC=$(FUNC_SDC) \
+SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+$(TIME) $(SYNTH_EXE) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses links and inputs in its working
+# folder, so it runs in the real build folder with its inputs one folder below.
+define EQUIV_RECIPE
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+$(SYNTH_EXE) ref --top $(DESIGN_TOP) --lib $(SLOW_STDCELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	$(foreach parameter,$(DESIGN_PARAMETERS),-G $(parameter)) \
+	--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: $(DESIGN_TOP)"; \
+  echo "verilog_design2_top: $(DESIGN_TOP)"; \
+  echo "liberty_files: [$(SLOW_STDCELL_LIB), $(subst $(space),$(comma) ,$(strip $(SRAM_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [clk, hclk]"; \
+  echo "control_rule: off"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(SYNTH_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL)"; \
+  echo "report_json: equiv.json"; } > $(EQUIV_DIR)/job.yaml
+cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml
+endef
+
+endif
