@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is a run that decided something.
+Slack is setup at ss_100C_1v60 in mode ``func`` with scan flops, 5% OCV and 0.3 ns uncertainty, and hold at the fast corner once the tree exists.
+Overflow is in global-route tracks, and area is standard-cell area without fill.
+
+.. table:: Runs
+
+   ==========  =======  ==================  =========  =======  ==========  ========  =========  ===========  ====================================
+   Run         Commit   Stage reached       WNS (ns)   TNS      Hold (ns)   Overflow  DRC        Area (mm2)   Record
+   ==========  =======  ==================  =========  =======  ==========  ========  =========  ===========  ====================================
+   trial-1     90b09de  trial global route  +0.004     0        not timed   3,274     not routed 0.377        ``runs/trial-netlist.rst``
+   ==========  =======  ==================  =========  =======  ==========  ========  =========  ===========  ====================================
