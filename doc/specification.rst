@@ -419,3 +419,70 @@ The chains are stitched by placement.
 In mode ``shift`` both clocks run at 25 MHz, ``scan_en`` is timed as an input, and ``test_mode`` bypasses the reset synchronizer.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
 The scan ports stand in the RTL with the outputs tied low until stitching replaces them.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from ingress on the west to the engine and the output links on the east.
+Every macro blocks ``met1`` to ``met4`` and has pins on all four faces, so no signal passes over a macro and every macro face opens into a channel.
+The macros therefore stand in three columns of four, with logic bands between the columns.
+
+.. table:: Macro sizes (from the kit's LEF)
+
+   ==================================  ==================  =========
+   Macro                               Size (um)           Area (mm2)
+   ==================================  ==================  =========
+   ``sky130_sram_2kbyte_1rw1r_32x512_8``  683.10 x 416.54  0.2845
+   ``sky130_sram_1kbyte_1rw1r_8x1024_8``  455.30 x 446.46  0.2033
+   ==================================  ==================  =========
+
+Twelve large and two small macros take 3.821 mm2.
+
+.. table:: Arrangement from west to east
+
+   ==========  ==========  ==============================================================
+   Region      Width (um)  Contents
+   ==========  ==========  ==============================================================
+   margin      20 + 20     Die edge to core, core edge to column; ingress pins enter through column A's channels
+   column A    683.1       Path banks PB0 to PB3
+   band 1      348.7       Parser at mid-height, lanes 0 to 3, bridge and registers at the north end
+   column B    683.1       Path banks PB4 to PB7
+   band 2      481.6       Lanes 4 to 7, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
+   column C    683.1       Group tables GT0 to GT3
+   margin      20 + 20     Forwarding and egress pins leave through column C's channels
+   ==========  ==========  ==============================================================
+
+The trial die is 2,920 by 2,085 um (1.4:1), with a core 20 um inside it.
+The columns stand 20 um inside the core, because the end macros have pins on their outer faces too.
+Four macros of 416.54 um in the 2,002.7 um between those gaps leave three channels of 112.2 um in each column.
+The 830.3 um left across the core for the two bands is split 42 to 58, so that band 2 holds a switchover table (455.3 um) with room beside it.
+Top edges sit 1.2 um above a multiple of the 6.9 um routing grid, which keeps the pins of each face reachable.
+
+A horizontal signal needs about 0.7 um of channel height after the layer adjustments, so a 112 um channel carries about 160 signals across a column.
+The floorplan script counts the estimated crossings at each channel mouth against that capacity before routing, and the trial global route reports the overflow at each mouth.
+Soft placement blockages cover 200 um at each end of every channel, so that the placer leaves the mouths to the crossing signals, and 8 um halos keep cells off the macro edges.
+
+Path banks are placed mirrored (``MY``) so that port 0's side pins face their own band, and group tables unmirrored (``R0``) so that theirs face the engine; the southernmost macro of each column is turned (``R180`` or ``MX``) so that its fewer port-1 pins face the core edge.
+SW0 and SW1 are placed with port 0 facing band 2.
+
+Pins
+~~~~
+
+Ingress pins are spread over column A's channels on the west edge, forwarding and egress pins over column C's channels on the east edge, and the AHB, clock, reset and scan pins over band 1 on the north edge.
+Each port has a buffer next to its pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid has ``met1`` rails under the cell rows, ``met4`` vertical straps (1.6 um wide, 55.2 um pitch) and ``met5`` horizontal straps (3.2 um wide, 40.8 um pitch).
+The ``met5`` straps cross the macros and join their ``met4`` supply pins (``vccd1`` and ``vssd1``).
+The ``met5`` strap ends at the west and east die edges are the block's supply pins, and the static drop is judged with only those as sources.
+The limit is 3% of 1.8 V, 54 mV, with 8 mW for each of the 14 SRAMs.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the final standard-cell area (logic, buffers, clock tree and taps, without fill and decap) over the core area less the macros' footprints.
+The sign-off command's ``utilisation_pct`` counts the macros too, so ``scripts/utilization.tcl`` prints both.
+The trial netlist gives 18.3% on the trial die, against the target of 53%.
+53% would need a die of about 2,567 by 1,834 um, which cannot hold a column of four macros with channels of 100 um; this is recorded in the run record of the trial netlist.
