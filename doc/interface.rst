@@ -10,42 +10,42 @@ Ports
 
 .. table:: Ports
 
-   ======================  ===  =====  ==========================================================
-   Port                    Dir  Edge   Function
-   ======================  ===  =====  ==========================================================
-   ``clk``                 in   north  Core clock, 9.615 ns
-   ``rst_n``               in   north  Core reset, active low, asynchronous
-   ``hclk``                in   north  AHB clock, 20 ns, asynchronous to ``clk``
-   ``hresetn``             in   north  AHB reset, active low, released synchronously to ``hclk``
-   ``ing_tvalid``          in   west   Ingress beat valid (no TREADY)
-   ``ing_tdata[63:0]``     in   west   Ingress data, first byte on bits 63:56
-   ``ing_tkeep[7:0]``      in   west   Byte enables, bit 7 for bits 63:56
-   ``ing_tlast``           in   west   Last beat of a frame
-   ``ing_tuser[11:0]``     in   west   Path index, valid on the first beat
-   ``fwd_valid``           out  east   Forwarding update valid
-   ``fwd_ready``           in   east   Forwarding pipeline takes the update
-   ``fwd_data[39:0]``      out  east   Forwarding update
-   ``egr_tvalid``          out  east   Message beat valid
-   ``egr_tready``          in   east   OAM insertion takes the beat
-   ``egr_tdata[63:0]``     out  east   Message data, first byte on bits 63:56
-   ``egr_tkeep[7:0]``      out  east   Byte enables
-   ``egr_tlast``           out  east   Last beat of a message
-   ``egr_tuser[11:0]``     out  east   Bit 11 direction, bits 10:0 group
-   ``ahb_hsel``            in   north  AHB-Lite slave select
-   ``ahb_haddr[15:0]``     in   north  Byte address
-   ``ahb_htrans[1:0]``     in   north  Transfer type
-   ``ahb_hwrite``          in   north  Write
-   ``ahb_hsize[2:0]``      in   north  Transfer size, only 2 (word) is accepted
-   ``ahb_hwdata[31:0]``    in   north  Write data
-   ``ahb_hready``          in   north  Bus ready
-   ``ahb_hreadyout``       out  north  Slave ready
-   ``ahb_hresp``           out  north  0 OKAY, 1 ERROR
-   ``ahb_hrdata[31:0]``    out  north  Read data
-   ``scan_en``             in   north  Scan shift enable
-   ``test_mode``           in   north  Test mode, bypasses the reset synchronizer
-   ``scan_in[15:0]``       in   north  Scan chain inputs
-   ``scan_out[15:0]``      out  north  Scan chain outputs
-   ======================  ===  =====  ==========================================================
+   ====================  ===  =====  =========================================================
+   Port                  Dir  Edge   Function
+   ====================  ===  =====  =========================================================
+   ``clk``               in   north  Core clock, 9.615 ns
+   ``rst_n``             in   north  Core reset, active low, asynchronous
+   ``hclk``              in   north  AHB clock, 20 ns, asynchronous to ``clk``
+   ``hresetn``           in   north  AHB reset, active low, released synchronously to ``hclk``
+   ``ing_tvalid``        in   west   Ingress beat valid (no TREADY)
+   ``ing_tdata[63:0]``   in   west   Ingress data, first byte on bits 63:56
+   ``ing_tkeep[7:0]``    in   west   Byte enables, bit 7 for bits 63:56
+   ``ing_tlast``         in   west   Last beat of a frame
+   ``ing_tuser[11:0]``   in   west   Path index, valid on the first beat
+   ``fwd_valid``         out  east   Forwarding update valid
+   ``fwd_ready``         in   east   Forwarding pipeline takes the update
+   ``fwd_data[39:0]``    out  east   Forwarding update
+   ``egr_tvalid``        out  east   Message beat valid
+   ``egr_tready``        in   east   OAM insertion takes the beat
+   ``egr_tdata[63:0]``   out  east   Message data, first byte on bits 63:56
+   ``egr_tkeep[7:0]``    out  east   Byte enables
+   ``egr_tlast``         out  east   Last beat of a message
+   ``egr_tuser[11:0]``   out  east   Bit 11 direction, bits 10:0 group
+   ``ahb_hsel``          in   north  AHB-Lite slave select
+   ``ahb_haddr[15:0]``   in   north  Byte address
+   ``ahb_htrans[1:0]``   in   north  Transfer type
+   ``ahb_hwrite``        in   north  Write
+   ``ahb_hsize[2:0]``    in   north  Transfer size, only 2 (word) is accepted
+   ``ahb_hwdata[31:0]``  in   north  Write data
+   ``ahb_hready``        in   north  Bus ready
+   ``ahb_hreadyout``     out  north  Slave ready
+   ``ahb_hresp``         out  north  0 OKAY, 1 ERROR
+   ``ahb_hrdata[31:0]``  out  north  Read data
+   ``scan_en``           in   north  Scan shift enable
+   ``test_mode``         in   north  Test mode, bypasses the reset synchronizer
+   ``scan_in[15:0]``     in   north  Scan chain inputs
+   ``scan_out[15:0]``    out  north  Scan chain outputs
+   ====================  ===  =====  =========================================================
 
 Every output is driven straight from a register.
 Hold ``scan_en`` and ``test_mode`` low in functional use.
@@ -63,13 +63,13 @@ The payload word is bytes 4 to 7.
 
 .. table:: Frames
 
-   =========  ============  ======  ==================================================
-   Frame      Channel type  Bytes   Payload word fields used
-   =========  ============  ======  ==================================================
-   BFD CC     0x0022        28      Diag (bits 28:24 of the payload word)
-   PSC        0x0024        12      Request 29:26, FPath 15:8 (non-zero is 1), Path 7:0 (non-zero is 1)
-   RPS        0x002A        12      Request 29:26
-   =========  ============  ======  ==================================================
+   ======  ============  =====  ===================================================================
+   Frame   Channel type  Bytes  Payload word fields used
+   ======  ============  =====  ===================================================================
+   BFD CC  0x0022        28     Diag (bits 28:24 of the payload word)
+   PSC     0x0024        12     Request 29:26, FPath 15:8 (non-zero is 1), Path 7:0 (non-zero is 1)
+   RPS     0x002A        12     Request 29:26
+   ======  ============  =====  ===================================================================
 
 The length is counted from ``ing_tkeep`` on the last beat, whose set bits must be contiguous from bit 7.
 A 28-byte CC frame is four beats with ``ing_tkeep`` 0xF0 on the last; a 12-byte PSC or RPS message is two beats with 0xF0 on the last.
@@ -85,19 +85,19 @@ An update is transferred in a cycle in which ``fwd_valid`` and ``fwd_ready`` are
 
 .. table:: Forwarding update
 
-   =======  ==============  ===================================================
-   Bits     Field           Meaning
-   =======  ==============  ===================================================
-   39       ring            0 linear group, 1 ring group
-   38:28    group           Group index
-   27       selected        0 working (ring: short way), 1 protection (ring: long way)
-   26       west_forward    Ring: west port passes traffic; linear: 1
-   25       east_forward    Ring: east port passes traffic; linear: 1
-   24:22    state           Group state (specification, group-table word)
-   21:18    local_request   Request code that the group sends
-   17:14    remote_request  Last request code received
-   13:0     sequence        Count of updates sent, modulo 16,384
-   =======  ==============  ===================================================
+   =====  ==============  ==========================================================
+   Bits   Field           Meaning
+   =====  ==============  ==========================================================
+   39     ring            0 linear group, 1 ring group
+   38:28  group           Group index
+   27     selected        0 working (ring: short way), 1 protection (ring: long way)
+   26     west_forward    Ring: west port passes traffic; linear: 1
+   25     east_forward    Ring: east port passes traffic; linear: 1
+   24:22  state           Group state (specification, group-table word)
+   21:18  local_request   Request code that the group sends
+   17:14  remote_request  Last request code received
+   13:0   sequence        Count of updates sent, modulo 16,384
+   =====  ==============  ==========================================================
 
 Messages
 --------
@@ -109,9 +109,9 @@ The first beat carries the channel header and the payload word with ``egr_tkeep`
 
 .. table:: PSC payload word (RFC 6378, Section 4.2)
 
-   =====  ========  ===========================================
+   =====  ========  ======================
    Bits   Field     Value
-   =====  ========  ===========================================
+   =====  ========  ======================
    31:30  Ver       1
    29:26  Request   Request code
    25:24  PT        2 (bidirectional)
@@ -119,7 +119,7 @@ The first beat carries the channel header and the payload word with ``egr_tkeep`
    22:16  Reserved  0
    15:8   FPath     0 or 1
    7:0    Path      0 or 1 (selected path)
-   =====  ========  ===========================================
+   =====  ========  ======================
 
 The RPS payload word has Ver 0 in bits 31:30, the request in 29:26, and zeros elsewhere.
 For PSC the direction bit of ``egr_tuser`` is 1 (the message goes on the protection path).
@@ -127,18 +127,18 @@ For RPS it names the span: 0 west, 1 east.
 
 .. table:: Request codes
 
-   ==========  ====  ==========  ====
-   PSC         Code  RPS         Code
-   ==========  ====  ==========  ====
-   NR          0     NR          0
-   DNR         1     WTR         5
-   WTR         4     MS          7
-   MS          5     SF          11
-   SF          10    FS          13
-   FS          12    LP          15
-   SF-P        14
-   LO          15
-   ==========  ====  ==========  ====
+   ====  ====  ===  ====
+   PSC   Code  RPS  Code
+   ====  ====  ===  ====
+   NR    0     NR   0
+   DNR   1     WTR  5
+   WTR   4     MS   7
+   MS    5     SF   11
+   SF    10    FS   13
+   FS    12    LP   15
+   SF-P  14    --   --
+   LO    15    --   --
+   ====  ====  ===  ====
 
 A received request code that is not in the table is ignored.
 
@@ -152,13 +152,13 @@ The ranking, the states and the messages are in the specification (group engine)
 
 .. table:: Timing of reactions
 
-   ========================================  ======================================================
-   Case                                      Bound
-   ========================================  ======================================================
-   LOC declared                              more than 28 and at most 29 eighths of the interval after the last frame, plus one sweep (1,024 cycles)
-   Defect to forwarding update               8 cycles after the event leaves its lane queue, without contention
-   Switch after a working-path failure        12 ms for the 3.3 ms interval; always within 50 ms
-   ========================================  ======================================================
+   ===================================  =======================================================================================================
+   Case                                 Bound
+   ===================================  =======================================================================================================
+   LOC declared                         more than 28 and at most 29 eighths of the interval after the last frame, plus one sweep (1,024 cycles)
+   Defect to forwarding update          8 cycles after the event leaves its lane queue, without contention
+   Switch after a working-path failure  12 ms for the 3.3 ms interval; always within 50 ms
+   ===================================  =======================================================================================================
 
 An update is sent when a group's selected path or port state changes, and after every write of its group word.
 Its state field is the state at that moment, so it can lag later state changes that keep the selection.
@@ -177,22 +177,22 @@ Reserved bits read 0 and ignore writes.
 
 .. table:: Address map
 
-   ===============  ==========================================================
-   Address          Contents
-   ===============  ==========================================================
-   0x0000-0x003F    Control and status registers
-   0x4000-0x7FFC    Path entries, index = address[13:2] (lane = index[11:9])
-   0x8000-0x9FFC    Group words, group = address[12:2]
-   0xA000-0xBFFC    Switchover bytes (read only, bits 7:0), group = address[12:2]
-   0xC000-0xDFFC    Group commands (write only), group = address[12:2]
-   other            ERROR
-   ===============  ==========================================================
+   =============  =============================================================
+   Address        Contents
+   =============  =============================================================
+   0x0000-0x003F  Control and status registers
+   0x4000-0x7FFC  Path entries, index = address[13:2] (lane = index[11:9])
+   0x8000-0x9FFC  Group words, group = address[12:2]
+   0xA000-0xBFFC  Switchover bytes (read only, bits 7:0), group = address[12:2]
+   0xC000-0xDFFC  Group commands (write only), group = address[12:2]
+   other          ERROR
+   =============  =============================================================
 
 .. table:: Control and status registers
 
-   =======  ==================  ====  ===========  ==================================================
+   =======  ==================  ====  ===========  =================================================================
    Address  Name                Type  Reset        Contents
-   =======  ==================  ====  ===========  ==================================================
+   =======  ==================  ====  ===========  =================================================================
    0x0000   ``ID``              RO    0x5A0A_0100  Block identifier and revision
    0x0004   ``STATUS``          RO    0x1          Bit 0: initialization done; bits 11:8: ``NUM_LANES``
    0x0008   ``PRESCALE``        RW    104          Bits 7:0: cycles per microsecond tick (0 acts as 1)
@@ -206,7 +206,7 @@ Reserved bits read 0 and ignore writes.
    0x0034   ``CNT_UPDATES``     RO    0            Forwarding updates transferred
    0x0038   ``CNT_MESSAGES``    RO    0            Messages transferred
    0x003C   ``CNT_OWED``        RO    0            Engine decisions that left an owed bit set, retries included
-   =======  ==================  ====  ===========  ==================================================
+   =======  ==================  ====  ===========  =================================================================
 
 ``STATUS`` reads 1 in bit 0 whenever an access gets OKAY, because accesses get ERROR until initialization ends.
 Counters wrap at 2^32, are cleared only by ``rst_n``, and lag the events that they count by a few cycles.
@@ -225,17 +225,17 @@ Where requests meet
 
 .. table:: Outcomes of requests that meet
 
-   ==================================================  ====================================================================
-   Case                                                Outcome
-   ==================================================  ====================================================================
-   A frame, the sweep and a software write on one      Applied in the order of their bank reads, each on the result of the
-   path entry in adjacent cycles                       one before; no update is lost
-   Two events on one group in adjacent cycles          The second is evaluated on the first one's result
-   A software access during initialization             ERROR; it has no effect
-   A software access during the owed-update scan       Served in its turn; the scan continues
-   A group read and an event on that group             The read returns the state before or after the event, as the arbiter ordered them; the order is free
-   A path read and a frame on that path                The read returns the entry before or after the frame; the order is free
-   ==================================================  ====================================================================
+   ==============================================  ====================================================================================================
+   Case                                            Outcome
+   ==============================================  ====================================================================================================
+   A frame, the sweep and a software write on one  Applied in the order of their bank reads, each on the result of the
+   path entry in adjacent cycles                   one before; no update is lost
+   Two events on one group in adjacent cycles      The second is evaluated on the first one's result
+   A software access during initialization         ERROR; it has no effect
+   A software access during the owed-update scan   Served in its turn; the scan continues
+   A group read and an event on that group         The read returns the state before or after the event, as the arbiter ordered them; the order is free
+   A path read and a frame on that path            The read returns the entry before or after the frame; the order is free
+   ==============================================  ====================================================================================================
 
 Waits and rates
 ---------------
@@ -247,19 +247,19 @@ No frame record is dropped while each lane receives at most one frame in two cyc
 Resets
 ------
 
-.. table:: Resets
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 18 70
 
-   =============  ============  =================================================================
-   Reset          Minimum       What it does alone
-   =============  ============  =================================================================
-   ``rst_n``      4 ``hclk``    Clears the core, the tables (by the initialization pass) and the
-                  cycles        counters. Open and new AHB accesses get ERROR until initialization
-                  (80 ns)       ends, and none of them is performed.
-   ``hresetn``    4 ``hclk``    Clears the bridge. An access cut short may or may not have been
-                  cycles        performed: the core finishes an access that it has started. The
-                  (80 ns)       core keeps running, and the first transfer after the release is
-                                accepted.
-   =============  ============  =================================================================
+   * - Reset
+     - Minimum
+     - What it does alone
+   * - ``rst_n``
+     - 4 ``hclk`` cycles (80 ns)
+     - Clears the core, the tables (by the initialization pass) and the counters. Open and new AHB accesses get ERROR until initialization ends, and none of them is performed.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles (80 ns)
+     - Clears the bridge. An access cut short may or may not have been performed: the core finishes an access that it has started. The core keeps running, and the first transfer after the release is accepted.
 
 The ``rst_n`` minimum covers the reset synchronizer in the ``hclk`` domain (asserted at once) and the two-cycle synchronizer in the core domain.
 The ``hresetn`` minimum lets the core see the request fall (two ``clk`` cycles through its synchronizer and one to drop the acknowledge) and lets the acknowledge reach the bridge's synchronizer low before the bridge leaves reset, so that the first request after the release cannot be taken for the old one.

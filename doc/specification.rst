@@ -20,23 +20,23 @@ Software provisions paths and groups and issues operator commands over AHB-Lite 
 
 .. table:: Units
 
-   ==================  =====================================================================
-   Unit                Function
-   ==================  =====================================================================
-   ``oam_parser``      Ingress register at the west edge, G-ACh checks, frame records
-   ``oam_lane``        Path bank, frame update, sweep, event queue (one per lane)
-   ``oam_event_arb``   Round-robin over lanes, timer and software, owed-update scan
-   ``oam_group_engine``Group table (4 banks), switchover table (2 banks), state machines
-   ``oam_update``      Forwarding-update and message FIFOs, egress formatting
-   ``oam_ahb_bridge``  AHB-Lite slave on ``hclk``, request handshake into the core
-   ``oam_regs``        Control and status registers, table access requests
-   ``oam_timebase``    Microsecond tick, eighth-interval counters, group timer
-   ``oam_sram_512x32`` Wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
-   ``oam_sram_1024x8`` Wrapper of ``sky130_sram_1kbyte_1rw1r_8x1024_8``
-   ``oam_clock_gate``  Wrapper of ``sky130_fd_sc_hd__sdlclkp``
-   ``oam_sync``        Two-flop synchronizer
-   ``oam_reset_sync``  Reset synchronizer, asserted asynchronously
-   ==================  =====================================================================
+   ====================  =================================================================
+   Unit                  Function
+   ====================  =================================================================
+   ``oam_parser``        Ingress register at the west edge, G-ACh checks, frame records
+   ``oam_lane``          Path bank, frame update, sweep, event queue (one per lane)
+   ``oam_event_arb``     Round-robin over lanes, timer and software, owed-update scan
+   ``oam_group_engine``  Group table (4 banks), switchover table (2 banks), state machines
+   ``oam_update``        Forwarding-update and message FIFOs, egress formatting
+   ``oam_ahb_bridge``    AHB-Lite slave on ``hclk``, request handshake into the core
+   ``oam_regs``          Control and status registers, table access requests
+   ``oam_timebase``      Microsecond tick, eighth-interval counters, group timer
+   ``oam_sram_512x32``   Wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   ``oam_sram_1024x8``   Wrapper of ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+   ``oam_clock_gate``    Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+   ``oam_sync``          Two-flop synchronizer
+   ``oam_reset_sync``    Reset synchronizer, asserted asynchronously
+   ====================  =================================================================
 
 The lane count is the parameter ``NUM_LANES`` (planned 8, range 3 to 8).
 Each lane always holds 512 paths, so the path index of a frame (``ing_tuser[11:0]``) selects lane ``index[11:9]`` and entry ``index[8:0]``.
@@ -55,40 +55,40 @@ A read presented in the same cycle as a write of the same address is undefined i
 
 .. table:: Memories
 
-   ================  =====================================  =====  =================================================
+   ================  =====================================  =====  =============================================================
    Table             Macro                                  Count  Use
-   ================  =====================================  =====  =================================================
+   ================  =====================================  =====  =============================================================
    Path bank         ``sky130_sram_2kbyte_1rw1r_32x512_8``  8      port 1: sweep (even cycles) and lookups (odd); port 0: writes
    Group table       ``sky130_sram_2kbyte_1rw1r_32x512_8``  4      bank = group[1:0]; port 1 reads, port 0 writes back
    Switchover table  ``sky130_sram_1kbyte_1rw1r_8x1024_8``  2      bank = group[0]; port 1 reads, port 0 writes back
-   ================  =====================================  =====  =================================================
+   ================  =====================================  =====  =============================================================
 
 Path-bank word
 ~~~~~~~~~~~~~~
 
 .. table:: Path-bank word
 
-   =======  ============  =======  =====================================================
-   Bits     Field         Owner    Meaning
-   =======  ============  =======  =====================================================
-   31       enable        software Path is monitored
-   30       role          software 0 working (ring: west span), 1 protection (ring: east span)
-   29:27    interval      software CC interval code (table below)
-   26:16    group         software Protection group of the path
-   15:10    stamp         lane     Arrival time of the last CC frame, in eighths of the interval
-   9        loc           lane     Loss of continuity
-   8        rdi           lane     Remote defect indication, after integration
-   7:6      integ         lane     Count of consecutive frames whose RDI differs from ``rdi``
-   5        pending       lane     The current defect state still has to be reported
-   4:1      fault         lane     Reserved for fault management; the base revision keeps them 0
-   0        spare         software Stored as written
-   =======  ============  =======  =====================================================
+   =====  ========  ========  =============================================================
+   Bits   Field     Owner     Meaning
+   =====  ========  ========  =============================================================
+   31     enable    software  Path is monitored
+   30     role      software  0 working (ring: west span), 1 protection (ring: east span)
+   29:27  interval  software  CC interval code (table below)
+   26:16  group     software  Protection group of the path
+   15:10  stamp     lane      Arrival time of the last CC frame, in eighths of the interval
+   9      loc       lane      Loss of continuity
+   8      rdi       lane      Remote defect indication, after integration
+   7:6    integ     lane      Count of consecutive frames whose RDI differs from ``rdi``
+   5      pending   lane      The current defect state still has to be reported
+   4:1    fault     lane      Reserved for fault management; the base revision keeps them 0
+   0      spare     software  Stored as written
+   =====  ========  ========  =============================================================
 
 .. table:: Interval codes
 
-   ====  ========  ================
+   ====  ========  =======================
    Code  Interval  Eighth (us)
-   ====  ========  ================
+   ====  ========  =======================
    0     3.3 ms    413
    1     10 ms     1,250
    2     100 ms    12,500
@@ -97,7 +97,7 @@ Path-bank word
    5     1 min     7,500,000
    6     10 min    75,000,000
    7     none      path never declares LOC
-   ====  ========  ================
+   ====  ========  =======================
 
 The code points are those of the CC/CV transmission intervals of BFD for MPLS-TP (RFC 6428, Section 3.7).
 The eighth of 3.3 ms is rounded up to 413 us, so LOC on that interval is declared no earlier than 3.5 intervals.
@@ -107,21 +107,21 @@ Group-table word
 
 .. table:: Group-table word
 
-   =======  ============  ===========================================================
-   Bits     Field         Meaning
-   =======  ============  ===========================================================
-   31       enable        Group is provisioned
-   30       ring          0 linear (PSC), 1 ring (RPS)
-   29       revertive     Linear only: revert to working after wait-to-restore
-   28:26    state         Protection state (tables below)
-   25       sf_work       Signal fail on the working path (ring: west span)
-   24       sf_prot       Signal fail on the protection path (ring: east span)
-   23:22    admin         Operator command in force: 0 none, 1 MS, 2 FS, 3 LO
-   21:18    remote        Last request code received from the far end
-   17       remote_path   Linear: Path bit of that message; ring: span it arrived on
-   16:15    repeats       Fast repeats of the current message still to send
-   14:0     wtr           Wait-to-restore count in units of 32 timer passes
-   =======  ============  ===========================================================
+   =====  ===========  ==========================================================
+   Bits   Field        Meaning
+   =====  ===========  ==========================================================
+   31     enable       Group is provisioned
+   30     ring         0 linear (PSC), 1 ring (RPS)
+   29     revertive    Linear only: revert to working after wait-to-restore
+   28:26  state        Protection state (tables below)
+   25     sf_work      Signal fail on the working path (ring: west span)
+   24     sf_prot      Signal fail on the protection path (ring: east span)
+   23:22  admin        Operator command in force: 0 none, 1 MS, 2 FS, 3 LO
+   21:18  remote       Last request code received from the far end
+   17     remote_path  Linear: Path bit of that message; ring: span it arrived on
+   16:15  repeats      Fast repeats of the current message still to send
+   14:0   wtr          Wait-to-restore count in units of 32 timer passes
+   =====  ===========  ==========================================================
 
 Software writes the configuration fields (31:29) only.
 A write resets the other fields to zero, which is the Normal or Idle state with no request, and the group's new state is sent at once.
@@ -132,16 +132,16 @@ Switchover-table byte
 
 .. table:: Switchover byte
 
-   ====  ==============  ===============================================================
-   Bit   Field           Meaning
-   ====  ==============  ===============================================================
-   0     selected        0 working (ring: short way), 1 protection (ring: long way)
-   1     west_forward    Ring: west port passes traffic
-   2     east_forward    Ring: east port passes traffic
-   3     update_owed     A forwarding update could not be queued and is still owed
-   4     message_owed    A message could not be queued and is still owed
-   7:5   spare           Written as 0
-   ====  ==============  ===============================================================
+   ===  ============  ==========================================================
+   Bit  Field         Meaning
+   ===  ============  ==========================================================
+   0    selected      0 working (ring: short way), 1 protection (ring: long way)
+   1    west_forward  Ring: west port passes traffic
+   2    east_forward  Ring: east port passes traffic
+   3    update_owed   A forwarding update could not be queued and is still owed
+   4    message_owed  A message could not be queued and is still owed
+   7:5  spare         Written as 0
+   ===  ============  ==========================================================
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -160,13 +160,13 @@ The first four bytes are the associated channel header (RFC 5586, Section 2.1): 
 
 .. table:: Accepted frames
 
-   ===============  ============  =======================  =============================
-   Frame            Channel type  Length (bytes)           Record kind
-   ===============  ============  =======================  =============================
-   BFD CC           0x0022        28 (header and 24)       ``FRAME_CC``
-   PSC              0x0024        12 (header and 8)        ``FRAME_PSC``
-   RPS              0x002A        12 (header and 8)        ``FRAME_RPS``
-   ===============  ============  =======================  =============================
+   ======  ============  ==================  =============
+   Frame   Channel type  Length (bytes)      Record kind
+   ======  ============  ==================  =============
+   BFD CC  0x0022        28 (header and 24)  ``FRAME_CC``
+   PSC     0x0024        12 (header and 8)   ``FRAME_PSC``
+   RPS     0x002A        12 (header and 8)   ``FRAME_RPS``
+   ======  ============  ==================  =============
 
 A frame is discarded and counted when the header is wrong, the channel type is not in the table, or the length, taken from ``ing_tlast`` and ``ing_tkeep`` on the last beat, differs from the table.
 The shortest frames are two beats long, so the parser emits at most one record in two cycles.
@@ -198,16 +198,16 @@ Every access is a forwarding source, including reads, messages and sweep visits 
 
 .. table:: Lane pipeline (R is the cycle in which the read address goes to port 1)
 
-   =====  =========  =============================================================================
-   Cycle  Stage      Work
-   =====  =========  =============================================================================
-   R      read       Sweep entry in even cycles; in odd cycles a software access, else the head of the lookup queue
-   R+1    address    Address in the wrapper's register
-   R+2    compare    Macro reads after the falling edge; the entry is compared with the accesses read in R-1 to R-4, and the nearest match is registered as a one-hot select
-   R+3    capture    Word in the wrapper's output register; the forward multiplexer picks the bank or an earlier result; software fields and the stamp are merged
-   R+4    merge      Defect fields take the result of R-1's access; LOC, RDI, pending, reports and drops are decided; the event is pushed and the write presented
-   R+5    result     Result held for forwarding; ``sw_done``, counts and ``sweep_done`` leave the lane
-   =====  =========  =============================================================================
+   =====  =======  =======================================================================================================================================================
+   Cycle  Stage    Work
+   =====  =======  =======================================================================================================================================================
+   R      read     Sweep entry in even cycles; in odd cycles a software access, else the head of the lookup queue
+   R+1    address  Address in the wrapper's register
+   R+2    compare  Macro reads after the falling edge; the entry is compared with the accesses read in R-1 to R-4, and the nearest match is registered as a one-hot select
+   R+3    capture  Word in the wrapper's output register; the forward multiplexer picks the bank or an earlier result; software fields and the stamp are merged
+   R+4    merge    Defect fields take the result of R-1's access; LOC, RDI, pending, reports and drops are decided; the event is pushed and the write presented
+   R+5    result   Result held for forwarding; ``sw_done``, counts and ``sweep_done`` leave the lane
+   =====  =======  =======================================================================================================================================================
 
 The first cycle after ``rst_n`` is released is even.
 The initialization pass writes entry ``k`` in cycle ``k``, the lane's initialization is done from cycle 512, and the sweep reads entry ``n`` in cycle ``512 + 2n + 1024m``.
@@ -238,15 +238,15 @@ Events
 
 .. table:: Event record
 
-   ======  ========  ===============================================================
-   Bits    Field     Meaning
-   ======  ========  ===============================================================
-   48:46   kind      0 defect, 1 PSC, 2 RPS, 3 timer, 4 software, 5 owed update
-   45:44   op        Software: 0 write group, 1 read group, 2 read switchover byte, 3 command
-   43:33   group     Group index
-   32      role      Path role (defect and message events)
-   31:0    data      Defect: bit 0 ``loc``; message: payload word; timer: bit 0 WTR pass, bit 1 refresh pass; software: write data or command
-   ======  ========  ===============================================================
+   =====  =====  ========================================================================================================================
+   Bits   Field  Meaning
+   =====  =====  ========================================================================================================================
+   48:46  kind   0 defect, 1 PSC, 2 RPS, 3 timer, 4 software, 5 owed update
+   45:44  op     Software: 0 write group, 1 read group, 2 read switchover byte, 3 command
+   43:33  group  Group index
+   32     role   Path role (defect and message events)
+   31:0   data   Defect: bit 0 ``loc``; message: payload word; timer: bit 0 WTR pass, bit 1 refresh pass; software: write data or command
+   =====  =====  ========================================================================================================================
 
 The event queue of each lane holds eight events, counting its output register, and counts as full while it holds eight, because ``event_ready`` comes from a register across the die.
 An event leaves the lane queue five cycles after its bank read.
@@ -279,9 +279,9 @@ Pipeline
 
 .. table:: Event pipeline (cycle 0 is the cycle in which the event leaves its lane queue)
 
-   =====  ==========================================================================
+   =====  ======================================================================================================================================================================
    Cycle  Stage
-   =====  ==========================================================================
+   =====  ======================================================================================================================================================================
    0      Event leaves the lane queue
    1      Transport register next to the arbiter; round-robin select
    2      Winner registered; read addresses presented to both tables (group bank ``group[1:0]``, address ``group[10:2]``; switchover bank ``group[0]``, address ``group[10:1]``)
@@ -291,7 +291,7 @@ Pipeline
    6      Repeats and owed bits resolved; update and message decided and registered in the update unit; both tables written back on port 0
    7      ``fwd_valid`` and ``fwd_data``, or the first egress beat, from the output registers; software answer
    8      Write reaches the array after the falling edge
-   =====  ==========================================================================
+   =====  ======================================================================================================================================================================
 
 The engine takes one event in every cycle and never stalls.
 Events one to four apart on one group are forwarded; at four apart the macro read collides with the write and is never used, and from five apart the macro read is correct.
@@ -312,16 +312,16 @@ The higher-ranked of the two decides the next state, and the local request wins 
 
 .. table:: Next state from the deciding request
 
-   ===============  ================  ===========
-   Deciding         Next state        Selected
-   ===============  ================  ===========
-   LO or SF-P       Unavailable       working
-   FS or MS         Protect (admin)   protection
-   SF               Protect (failure) protection
-   WTR              WTR               protection
-   DNR              DNR               protection
-   NR               Normal, see below working
-   ===============  ================  ===========
+   ==========  ==================  ==========
+   Deciding    Next state          Selected
+   ==========  ==================  ==========
+   LO or SF-P  Unavailable         working
+   FS or MS    Protect (admin)     protection
+   SF          Protect (failure)   protection
+   WTR         WTR                 protection
+   DNR         DNR                 protection
+   NR          Normal (see below)  working
+   ==========  ==================  ==========
 
 A group in Protect (failure) leaves it through WTR, with ``wtr`` loaded from ``WTR_TIME``, in a revertive group, or through DNR in a non-revertive one.
 This happens when ``sf_work`` clears, and also when the remote request falls to NR or DNR while no local request of MS or above remains.
@@ -350,14 +350,14 @@ In Switch the west span is blocked for FS, MS and a west SF, and the east span f
 
 .. table:: Ring states
 
-   =========  ===========================================  ==================  ===========
-   State      Entered when                                 Ports               Selected
-   =========  ===========================================  ==================  ===========
-   Idle       no request, or LP                            both forward        short way
-   Switch     local FS, SF or MS decides                   failed span blocked long way
-   Pass       remote FS, SF or MS decides                  both forward        long way
-   Pending    a Switch held for SF ends                    both forward        long way
-   =========  ===========================================  ==================  ===========
+   =======  ===========================  ===================  =========
+   State    Entered when                 Ports                Selected
+   =======  ===========================  ===================  =========
+   Idle     no request, or LP            both forward         short way
+   Switch   local FS, SF or MS decides   failed span blocked  long way
+   Pass     remote FS, SF or MS decides  both forward         long way
+   Pending  a Switch held for SF ends    both forward         long way
+   =======  ===========================  ===================  =========
 
 A Switch held for FS or MS returns to Idle at once when the command clears, as any Switch does with ``WTR_TIME`` at zero.
 A remote WTR keeps a node in Pass, and a remote NR with no local request returns it to Idle.
@@ -429,28 +429,28 @@ The macros therefore stand in three columns of four, with logic bands between th
 
 .. table:: Macro sizes (from the kit's LEF)
 
-   ==================================  ==================  =========
-   Macro                               Size (um)           Area (mm2)
-   ==================================  ==================  =========
+   =====================================  ===============  ==========
+   Macro                                  Size (um)        Area (mm2)
+   =====================================  ===============  ==========
    ``sky130_sram_2kbyte_1rw1r_32x512_8``  683.10 x 416.54  0.2845
    ``sky130_sram_1kbyte_1rw1r_8x1024_8``  455.30 x 446.46  0.2033
-   ==================================  ==================  =========
+   =====================================  ===============  ==========
 
 Twelve large and two small macros take 3.821 mm2.
 
 .. table:: Arrangement from west to east
 
-   ==========  ==========  ==============================================================
-   Region      Width (um)  Contents
-   ==========  ==========  ==============================================================
-   margin      20 + 20     Die edge to core, core edge to column; ingress pins enter through column A's channels
-   column A    683.1       Path banks PB0 to PB3
-   band 1      348.7       Parser at mid-height, lanes 0 to 3, bridge and registers at the north end
-   column B    683.1       Path banks PB4 to PB7
-   band 2      481.6       Lanes 4 to 7, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
-   column C    683.1       Group tables GT0 to GT3
-   margin      20 + 20     Forwarding and egress pins leave through column C's channels
-   ==========  ==========  ==============================================================
+   ========  ==========  ============================================================================================================
+   Region    Width (um)  Contents
+   ========  ==========  ============================================================================================================
+   margin    20 + 20     Die edge to core, core edge to column; ingress pins enter through column A's channels
+   column A  683.1       Path banks PB0 to PB3
+   band 1    348.7       Parser at mid-height, lanes 0 to 3, bridge and registers at the north end
+   column B  683.1       Path banks PB4 to PB7
+   band 2    481.6       Lanes 4 to 7, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
+   column C  683.1       Group tables GT0 to GT3
+   margin    20 + 20     Forwarding and egress pins leave through column C's channels
+   ========  ==========  ============================================================================================================
 
 The trial die is 2,920 by 2,085 um (1.4:1), with a core 20 um inside it.
 The columns stand 20 um inside the core, because the end macros have pins on their outer faces too.
@@ -486,3 +486,33 @@ Utilization is the final standard-cell area (logic, buffers, clock tree and taps
 The sign-off command's ``utilisation_pct`` counts the macros too, so ``scripts/utilization.tcl`` prints both.
 The trial netlist gives 18.3% on the trial die, against the target of 53%.
 53% would need a die of about 2,567 by 1,834 um, which cannot hold a column of four macros with channels of 100 um; this is recorded in the run record of the trial netlist.
+
+Model checking
+--------------
+
+PSC between the two ends and the engine's read, evaluate and write pipeline are protocol state that the block owns, so both were checked in Murphi before the engine's RTL was written.
+``make model`` runs them (it needs the Debian package ``rumur``, and stays out of CI).
+
+.. table:: Models
+
+   =========================  ===========================================================================  =========  =======
+   Model                      Checks                                                                       States     Time
+   =========================  ===========================================================================  =========  =======
+   ``model/psc_ends.m``       Two ends agree on the selection when each knows the other's request;         624,287    20 s
+                              an unexpected message is an error; a revertive end never returns to
+                              working without WTR; both ends can always settle (lossless channel)
+   same, lossy channel        The same with message loss, refreshes and software writes                    2,368,782  81 s
+   ``model/engine_pipeline``  Every evaluation sees the latest word and owed bits; no undefined read is    6,828,723  73 s
+                              used; no push into a full FIFO; no older selection after a newer one; the
+                              last update sent equals the latest state; every owed bit is revisited
+   same, liveness             Every owed record is sent once the links take data (three events)          259,991    20 s
+   =========================  ===========================================================================  =========  =======
+
+The channel between the ends is in order and holds two messages, and a full channel makes the message owed, as in the engine.
+The two-end model leaves out the ring protocol, signal degrade, exercise and reverse request, counts WTR by a timer that expires at any time, and allows at most five outside events.
+The pipeline model reduces the group state to a selection, a message and a version number, the FIFOs to one record and the output register, and the arbiter to one event a cycle and the scan over two groups; its liveness run is cut to three events to stay under five minutes.
+
+Two counterexamples were found and fixed:
+
+- With both ends revertive and the working path failed at both, the end whose failure cleared first went straight back to working when the far end's NR arrived. The second exit from Protect (failure) through WTR fixes it (linear protection above); the bench repeats the sequence.
+- An owed-update event that still found no room left its bit set after the scan's pass had ended, so the update was never sent. ``owed_set`` now pulses for that case too and reloads the scan (event arbiter above); the bench repeats it with a one-cycle opening of ``fwd_ready``.

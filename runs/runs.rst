@@ -7,8 +7,8 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
 
-   ==========  =======  ==================  =========  =======  ==========  ========  =========  ===========  ====================================
-   Run         Commit   Stage reached       WNS (ns)   TNS      Hold (ns)   Overflow  DRC        Area (mm2)   Record
-   ==========  =======  ==================  =========  =======  ==========  ========  =========  ===========  ====================================
-   trial-1     90b09de  trial global route  +0.004     0        not timed   3,274     not routed 0.377        ``runs/trial-netlist.rst``
-   ==========  =======  ==================  =========  =======  ==========  ========  =========  ===========  ====================================
+   =======  =======  ==================  ========  ===  =========  ========  ==========  ==========  ==========================
+   Run      Commit   Stage reached       WNS (ns)  TNS  Hold (ns)  Overflow  DRC         Area (mm2)  Record
+   =======  =======  ==================  ========  ===  =========  ========  ==========  ==========  ==========================
+   trial-1  90b09de  trial global route  +0.004    0    not timed  3,274     not routed  0.377       ``runs/trial-netlist.rst``
+   =======  =======  ==================  ========  ===  =========  ========  ==========  ==========  ==========================
