@@ -493,20 +493,30 @@ Model checking
 PSC between the two ends and the engine's read, evaluate and write pipeline are protocol state that the block owns, so both were checked in Murphi before the engine's RTL was written.
 ``make model`` runs them (it needs the Debian package ``rumur``, and stays out of CI).
 
-.. table:: Models
+.. list-table:: Models
+   :header-rows: 1
+   :widths: 18 58 12 12
 
-   =========================  ===========================================================================  =========  =======
-   Model                      Checks                                                                       States     Time
-   =========================  ===========================================================================  =========  =======
-   ``model/psc_ends.m``       Two ends agree on the selection when each knows the other's request;         624,287    20 s
-                              an unexpected message is an error; a revertive end never returns to
-                              working without WTR; both ends can always settle (lossless channel)
-   same, lossy channel        The same with message loss, refreshes and software writes                    2,368,782  81 s
-   ``model/engine_pipeline``  Every evaluation sees the latest word and owed bits; no undefined read is    6,828,723  73 s
-                              used; no push into a full FIFO; no older selection after a newer one; the
-                              last update sent equals the latest state; every owed bit is revisited
-   same, liveness             Every owed record is sent once the links take data (three events)          259,991    20 s
-   =========================  ===========================================================================  =========  =======
+   * - Model
+     - Checks
+     - States
+     - Time
+   * - ``model/psc_ends.m``, lossless channel
+     - The ends agree on the selection when each knows the other's request; an unexpected message is an error; a revertive end never returns to working without WTR; both ends can always settle
+     - 624,287
+     - 20 s
+   * - ``model/psc_ends.m``, lossy channel
+     - The same with message loss, refreshes and software writes
+     - 2,368,782
+     - 81 s
+   * - ``model/engine_pipeline.m``, safety
+     - Every evaluation sees the latest word and owed bits; no undefined read is used; no push into a full FIFO; no older selection after a newer one; the last update sent equals the latest state; every owed bit is revisited
+     - 6,828,723
+     - 73 s
+   * - ``model/engine_pipeline.m``, liveness
+     - Every owed record is sent once the links take data (three events)
+     - 259,991
+     - 20 s
 
 The channel between the ends is in order and holds two messages, and a full channel makes the message owed, as in the engine.
 The two-end model leaves out the ring protocol, signal degrade, exercise and reverse request, counts WTR by a timer that expires at any time, and allows at most five outside events.
