@@ -170,8 +170,20 @@ The first four bytes are the associated channel header (RFC 5586, Section 2.1): 
 
 A frame is discarded and counted when the header is wrong, the channel type is not in the table, or the length, taken from ``ing_tlast`` and ``ing_tkeep`` on the last beat, differs from the table.
 The shortest frames are two beats long, so the parser emits at most one record in two cycles.
-The record holds the kind, the 9-bit entry and the first payload word after the header (bytes 4 to 7 of the frame).
-For BFD CC that word carries the diagnostic code; for PSC and RPS it carries the request.
+The record is 17 bits: the kind, the 9-bit entry and five data bits decoded from the first payload word after the header (bytes 4 to 7 of the frame).
+The lanes need nothing else, and a narrow record keeps the crossings of the second macro column few.
+
+.. table:: Frame record
+
+   =====  =====  ================================================================================
+   Bits   Field  Meaning
+   =====  =====  ================================================================================
+   16:14  kind   ``FRAME_CC``, ``FRAME_PSC`` or ``FRAME_RPS``
+   13:5   entry  Path entry in the lane
+   4      data   PSC: the Path field is non-zero; otherwise 0
+   3:0    data   CC: bit 0 is the RDI flag (diagnostic code equal to 1); PSC and RPS: the request
+   =====  =====  ================================================================================
+
 The record crosses to lanes 4 to 7 through the channels of the second macro column, with a register stage at each end.
 
 Lanes
@@ -238,15 +250,29 @@ Events
 
 .. table:: Event record
 
-   =====  =====  ========================================================================================================================
+   =====  =====  ========================================================================
    Bits   Field  Meaning
-   =====  =====  ========================================================================================================================
-   48:46  kind   0 defect, 1 PSC, 2 RPS, 3 timer, 4 software, 5 owed update
-   45:44  op     Software: 0 write group, 1 read group, 2 read switchover byte, 3 command
-   43:33  group  Group index
-   32     role   Path role (defect and message events)
-   31:0   data   Defect: bit 0 ``loc``; message: payload word; timer: bit 0 WTR pass, bit 1 refresh pass; software: write data or command
-   =====  =====  ========================================================================================================================
+   =====  =====  ========================================================================
+   21:19  kind   0 defect, 1 PSC, 2 RPS, 3 timer, 4 software, 5 owed update
+   18:17  op     Software: 0 write group, 1 read group, 2 read switchover byte, 3 command
+   16:6   group  Group index
+   5      role   Path role (defect and message events)
+   4:0    data   See the next table
+   =====  =====  ========================================================================
+
+.. table:: Event data
+
+   ===========  =========================================================
+   Event        Data
+   ===========  =========================================================
+   Defect       Bit 0: ``loc``
+   PSC          Bits 3:0: request; bit 4: the Path field is non-zero
+   RPS          Bits 3:0: request
+   Timer        Bit 0: WTR pass; bit 1: refresh pass
+   Group write  Bits 2:0: write data bits 31:29 (enable, ring, revertive)
+   Command      Bits 1:0: the command
+   Others       0
+   ===========  =========================================================
 
 The event queue of each lane holds eight events, counting its output register, and counts as full while it holds eight, because ``event_ready`` comes from a register across the die.
 An event leaves the lane queue five cycles after its bank read.
@@ -391,6 +417,8 @@ Software access
 The bridge passes every AHB transfer to ``oam_regs`` in the core domain by a four-phase request and acknowledge handshake through two-flop synchronizers.
 Address, direction and write data are held stable from the request until the acknowledgement returns.
 ``oam_regs`` serves registers directly, sends path-entry accesses to the lane that owns the entry, and sends group accesses and commands into the arbiter as software events.
+A path write carries only the software-owned bits (31:16 and 0) to the lanes.
+Each lane drives its read data as zero outside the cycle in which it answers, and the top level ORs lanes 0 to 3 and lanes 4 to 7 apart before joining them, so that one read-data bus crosses the second macro column.
 Read data and the response return with the acknowledgement.
 The core performs a request only when its synchronized request is high and its acknowledge is low, and it abandons a request whose request line falls before the access ends.
 

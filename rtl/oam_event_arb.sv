@@ -131,7 +131,7 @@ module oam_event_arb
       winner = '0;
       winner.kind = EV_TIMER;
       winner.group = timer_group;
-      winner.data = {30'd0, timer_refresh_pass, timer_wtr_pass};
+      winner.data[1:0] = {timer_refresh_pass, timer_wtr_pass};
     end
     if (grant[SOFT]) begin
       winner = soft_event;

@@ -16,10 +16,7 @@ module oam_lane
   input  logic          sw_valid,
   input  logic          sw_write,
   input  logic [8:0]    sw_entry,
-  // Bits 15:1 of the write data are unused, because a write keeps the lane-owned fields.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]   sw_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [16:0]   sw_wdata,
   output logic          sw_done,
   output logic [31:0]   sw_rdata,
 
@@ -42,7 +39,6 @@ module oam_lane
   localparam logic [2:0] OP_WRITE = 3'd5;
   localparam logic [2:0] OP_IGNORE = 3'd6;
 
-  localparam logic [4:0] DIAG_DETECT_EXPIRED = 5'd1;
   localparam logic [5:0] LOC_AGE = 6'd28;
   localparam logic [2:0] INTERVAL_NONE = 3'd7;
   localparam logic [8:0] LAST_ENTRY = 9'd511;
@@ -82,10 +78,10 @@ module oam_lane
   } held_t;
 
   typedef struct packed {
-    logic [1:0]  kind;
-    logic [10:0] group;
-    logic        role;
-    logic [31:0] data;
+    logic [1:0]           kind;
+    logic [10:0]          group;
+    logic                 role;
+    logic [DATA_BITS-1:0] data;
   } lane_event_t;
 
   localparam int SETUP_BITS = $bits(path_setup_t);
@@ -387,7 +383,7 @@ module oam_lane
 
   always_comb begin
     found_count = count_of(eighth_count, found_setup.interval);
-    write_count = count_of(eighth_count, sw_wdata[29:27]);
+    write_count = count_of(eighth_count, sw_wdata[14:12]);
     next_setup = found_setup;
     enabling = 1'b0;
     case (access3.op)
@@ -397,12 +393,12 @@ module oam_lane
         end
       end
       OP_WRITE: begin
-        next_setup.enable = sw_wdata[31];
-        next_setup.role = sw_wdata[30];
-        next_setup.interval = sw_wdata[29:27];
-        next_setup.group = sw_wdata[26:16];
+        next_setup.enable = sw_wdata[16];
+        next_setup.role = sw_wdata[15];
+        next_setup.interval = sw_wdata[14:12];
+        next_setup.group = sw_wdata[11:1];
         next_setup.spare = sw_wdata[0];
-        enabling = ~found_setup.enable & sw_wdata[31];
+        enabling = ~found_setup.enable & sw_wdata[16];
         if (enabling) begin
           next_setup.stamp = write_count;
         end
@@ -431,11 +427,11 @@ module oam_lane
   end
 
   // frame payload, held for the capture and merge stages
-  logic        payload_early_clk;
-  logic        payload_late_clk;
-  logic [31:0] payload_early;
-  logic [31:0] payload_late;
-  logic        payload_frame;
+  logic                 payload_early_clk;
+  logic                 payload_late_clk;
+  logic [DATA_BITS-1:0] payload_early;
+  logic [DATA_BITS-1:0] payload_late;
+  logic                 payload_frame;
 
   assign payload_frame = access2_valid && (access2.op == OP_CC || access2.op == OP_PSC || access2.op == OP_RPS);
 
@@ -454,7 +450,7 @@ module oam_lane
   );
 
   always_ff @(posedge payload_early_clk) begin
-    payload_early <= lookup_head.word;
+    payload_early <= lookup_head.data;
   end
 
   always_ff @(posedge payload_late_clk) begin
@@ -481,7 +477,7 @@ module oam_lane
     age = merge.count - merge.setup.stamp;
     expired = merge.setup.enable && merge.setup.interval != INTERVAL_NONE && age > LOC_AGE;
     current = merge.defect_from_result1 ? result1.defect : merge.defect;
-    rdi_flag = payload_late[28:24] == DIAG_DETECT_EXPIRED;
+    rdi_flag = payload_late[0];
     next_defect = current;
     report = 1'b0;
     report_loc = 1'b0;
@@ -591,7 +587,13 @@ module oam_lane
     result3.defect <= result2.defect;
   end
 
-  assign sw_rdata = word_of(result1.setup, result1.defect);
+  // Drive zero outside the answer cycle, because the top ORs the read data of all lanes.
+  always_comb begin
+    sw_rdata = '0;
+    if (sw_done) begin
+      sw_rdata = word_of(result1.setup, result1.defect);
+    end
+  end
 
   // event queue
   logic        event_full;

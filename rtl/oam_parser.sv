@@ -27,10 +27,13 @@ module oam_parser
   localparam logic [7:0] KEEP_FULL = 8'hFF;
   localparam logic [7:0] KEEP_LAST = 8'hF0;
 
+  localparam logic [4:0] DIAG_DETECT_EXPIRED = 5'd1;
+
   logic        beat_valid;
   logic [7:0]  beat_version;
   logic [15:0] beat_type;
-  logic [31:0] beat_word;
+  logic [5:0]  beat_code;
+  logic [7:0]  beat_path;
   logic [7:0]  beat_keep;
   logic        beat_last;
   logic [11:0] beat_user;
@@ -44,15 +47,19 @@ module oam_parser
     end
   end
 
-  // The reserved byte of the channel header (bits 55:48) is ignored on reception, so it is not
-  // registered.
-  logic [7:0] unused_reserved;
+  // The reserved byte of the channel header (bits 55:48) is ignored on reception, and of the payload
+  // word only the request or diagnostic code (bits 29:24) and the Path field (bits 7:0) are used, so
+  // the other bits are not registered.
+  logic [7:0]  unused_reserved;
+  logic [17:0] unused_payload;
   assign unused_reserved = ing_tdata[55:48];
+  assign unused_payload = {ing_tdata[31:30], ing_tdata[23:8]};
 
   always_ff @(posedge clk) begin
     beat_version <= ing_tdata[63:56];
     beat_type <= ing_tdata[47:32];
-    beat_word <= ing_tdata[31:0];
+    beat_code <= ing_tdata[29:24];
+    beat_path <= ing_tdata[7:0];
     beat_keep <= ing_tkeep;
     beat_last <= ing_tlast;
     beat_user <= ing_tuser;
@@ -79,6 +86,19 @@ module oam_parser
         default:    header_kind = FRAME_NONE;
       endcase
     end
+  end
+
+  // reduce the payload word to the bits that the lanes use
+  logic [DATA_BITS-1:0] header_data;
+
+  always_comb begin
+    header_data = '0;
+    case (header_kind)
+      FRAME_CC: header_data[0] = beat_code[4:0] == DIAG_DETECT_EXPIRED;
+      FRAME_PSC: header_data = {beat_path != '0, beat_code[5:2]};
+      FRAME_RPS: header_data[3:0] = beat_code[5:2];
+      default: header_data = '0;
+    endcase
   end
 
   assign lane_exists = 32'(beat_user[11:9]) < NUM_LANES;
@@ -131,7 +151,7 @@ module oam_parser
   always_ff @(posedge record_clk) begin
     record.kind <= header_kind;
     record.entry <= beat_user[8:0];
-    record.word <= beat_word;
+    record.data <= header_data;
     frame_lane <= beat_user[11:9];
   end
 

@@ -43,11 +43,15 @@ package oam_pkg;
   localparam logic [2:0] FRAME_AIS = 3'd4;
   localparam logic [2:0] FRAME_LKR = 3'd5;
 
+  // Frame and event data. A CC record carries the RDI flag in bit 0, a PSC or RPS record the request
+  // in bits 3:0 and, for PSC, a non-zero Path field in bit 4.
+  localparam int DATA_BITS = 5;
+
   // parser to lane
   typedef struct packed {
     logic [2:0] kind;
     logic [8:0] entry;
-    logic [31:0] word;
+    logic [DATA_BITS-1:0] data;
   } frame_record_t;
 
   // path-bank word
@@ -85,7 +89,7 @@ package oam_pkg;
     logic [1:0] op;
     logic [10:0] group;
     logic role;
-    logic [31:0] data;
+    logic [DATA_BITS-1:0] data;
   } event_t;
 
   // group-table word

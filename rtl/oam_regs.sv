@@ -24,9 +24,9 @@ module oam_regs
   output logic [NUM_LANES-1:0] path_req_valid,
   output logic                 path_req_write,
   output logic [8:0]           path_req_entry,
-  output logic [31:0]          path_req_wdata,
-  input  logic [NUM_LANES-1:0] path_req_done,
-  input  logic [31:0]          path_req_rdata [NUM_LANES],
+  output logic [16:0]          path_req_wdata,
+  input  logic                 path_req_done,
+  input  logic [31:0]          path_req_rdata,
 
   output logic                 soft_valid,
   input  logic                 soft_taken,
@@ -81,12 +81,16 @@ module oam_regs
   logic          abandoned;
   logic [15:2]   access_addr;
   logic          access_write;
-  logic [31:0]   access_data;
+  logic [31:16]  access_upper;
+  logic [14:0]   access_lower;
   logic [1:0]    soft_op;
 
-  // The byte offset is always zero, because the bridge refuses unaligned transfers.
+  // The byte offset is always zero, because the bridge refuses unaligned transfers. Bit 15 of the
+  // write data reaches no register, path word or group word, so it is not captured.
   logic [1:0] unused_offset;
+  logic       unused_data;
   assign unused_offset = req_addr[1:0];
+  assign unused_data = req_wdata[15];
 
   // request from the bridge
   oam_sync u_req_sync (
@@ -103,20 +107,28 @@ module oam_regs
       access_addr <= req_addr[15:2];
       access_write <= req_write;
       if (req_write) begin
-        access_data <= req_wdata;
+        access_upper <= req_wdata[31:16];
+        access_lower <= req_wdata[14:0];
       end
     end
   end
 
   assign path_req_write = access_write;
   assign path_req_entry = access_addr[10:2];
-  assign path_req_wdata = access_data;
+  assign path_req_wdata = {access_upper, access_lower[0]};
 
-  assign soft_event.kind = EV_SOFT;
-  assign soft_event.op = soft_op;
-  assign soft_event.group = access_addr[12:2];
-  assign soft_event.role = 1'b0;
-  assign soft_event.data = access_data;
+  // software event, with only the data bits that the engine reads
+  always_comb begin
+    soft_event = '0;
+    soft_event.kind = EV_SOFT;
+    soft_event.op = soft_op;
+    soft_event.group = access_addr[12:2];
+    case (soft_op)
+      SOFT_WRITE: soft_event.data[2:0] = access_upper[31:29];
+      SOFT_COMMAND: soft_event.data[1:0] = access_lower[1:0];
+      default: soft_event.data = '0;
+    endcase
+  end
 
   logic       is_csr;
   logic       is_path;
@@ -167,8 +179,6 @@ module oam_regs
 
   logic [31:0] counter [8];
   logic [31:0] csr_rdata;
-  logic [31:0] path_rdata;
-  logic        path_done;
 
   // register read
   always_comb begin
@@ -186,18 +196,6 @@ module oam_regs
       end
     endcase
   end
-
-  // Only the lane that was asked answers, so its done pulse selects the read data.
-  always_comb begin
-    path_rdata = 32'd0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      if (path_req_done[lane]) begin
-        path_rdata = path_rdata | path_req_rdata[lane];
-      end
-    end
-  end
-
-  assign path_done = |path_req_done;
 
   logic        finish;
   logic        finish_error;
@@ -219,8 +217,8 @@ module oam_regs
         end
       end
       ST_PATH: begin
-        finish = path_done;
-        finish_rdata = access_write ? 32'd0 : path_rdata;
+        finish = path_req_done;
+        finish_rdata = access_write ? 32'd0 : path_req_rdata;
       end
       ST_SOFT_WAIT: begin
         finish = soft_done;
@@ -310,13 +308,13 @@ module oam_regs
       refresh_passes <= REFRESH_PASSES_RESET;
     end else if (state == ST_DECODE && is_csr && access_write) begin
       if (csr_index == INDEX_PRESCALE) begin
-        prescale <= access_data[7:0];
+        prescale <= access_lower[7:0];
       end
       if (csr_index == INDEX_WTR_TIME) begin
-        wtr_time <= access_data[14:0];
+        wtr_time <= access_lower;
       end
       if (csr_index == INDEX_REFRESH_PASSES) begin
-        refresh_passes <= access_data[11:0];
+        refresh_passes <= access_lower[11:0];
       end
     end
   end

@@ -119,9 +119,11 @@ module sanaga_oam
   logic [NUM_LANES-1:0] path_req_valid;
   logic                 path_req_write;
   logic [8:0]           path_req_entry;
-  logic [31:0]          path_req_wdata;
-  logic [NUM_LANES-1:0] path_req_done;
-  logic [31:0]          path_req_rdata [NUM_LANES];
+  logic [16:0]          path_req_wdata;
+  logic [NUM_LANES-1:0] lane_path_done;
+  logic [31:0]          lane_path_rdata [NUM_LANES];
+  logic                 path_req_done;
+  logic [31:0]          path_req_rdata;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     oam_lane #(
@@ -137,8 +139,8 @@ module sanaga_oam
       .sw_write      (path_req_write),
       .sw_entry      (path_req_entry),
       .sw_wdata      (path_req_wdata),
-      .sw_done       (path_req_done[lane]),
-      .sw_rdata      (path_req_rdata[lane]),
+      .sw_done       (lane_path_done[lane]),
+      .sw_rdata      (lane_path_rdata[lane]),
       .event_valid   (lane_event_valid[lane]),
       .event_ready   (lane_event_ready[lane]),
       .event_out     (lane_event[lane]),
@@ -147,6 +149,32 @@ module sanaga_oam
       .count_discard (lane_count_discard[lane]),
       .count_drop    (lane_count_drop[lane])
     );
+  end
+
+  // Merge the path answers of lanes 0 to 3 and of lanes 4 to 7 apart, and keep the two results, so
+  // that synthesis cannot mix the halves and only one bus crosses the second macro column. A lane
+  // drives zero read data outside its done cycle, so an OR serves.
+  (* keep *) logic        near_done;
+  (* keep *) logic        far_done;
+  (* keep *) logic [31:0] near_rdata;
+  (* keep *) logic [31:0] far_rdata;
+
+  always_comb begin
+    near_done = 1'b0;
+    far_done = 1'b0;
+    near_rdata = '0;
+    far_rdata = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (lane < 4) begin
+        near_done = near_done | lane_path_done[lane];
+        near_rdata = near_rdata | lane_path_rdata[lane];
+      end else begin
+        far_done = far_done | lane_path_done[lane];
+        far_rdata = far_rdata | lane_path_rdata[lane];
+      end
+    end
+    path_req_done = near_done | far_done;
+    path_req_rdata = near_rdata | far_rdata;
   end
 
   // event arbiter
