@@ -56,7 +56,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=stall",
+      "+test=owed",
+      "+test=messages",
+      "+test=provision",
+      "+test=protection",
+      "+test=wtr",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
