@@ -198,7 +198,7 @@ Reserved bits read 0 and ignore writes.
    0x0008   ``PRESCALE``        RW    104          Bits 7:0: cycles per microsecond tick (0 acts as 1)
    0x000C   ``WTR_TIME``        RW    2841         Bits 14:0: wait-to-restore in units of 32 timer passes (105.6 ms)
    0x0010   ``REFRESH_PASSES``  RW    1515         Bits 11:0: timer passes between refreshes (0 acts as 1)
-   0x0020   ``CNT_BEATS``       RO    0            Ingress beats taken
+   0x0020   ``CNT_BEATS``       RO    0            Ingress beats taken, also before initialization ends
    0x0024   ``CNT_FRAMES``      RO    0            Frames taken by a lane (not discarded or dropped)
    0x0028   ``CNT_DISCARDS``    RO    0            Frames discarded
    0x002C   ``CNT_DROPS``       RO    0            Frame records and messages dropped at a full queue
@@ -208,6 +208,7 @@ Reserved bits read 0 and ignore writes.
    0x003C   ``CNT_OWED``        RO    0            Engine decisions that left an owed bit set, retries included
    =======  ==================  ====  ===========  =================================================================
 
+For a linear group, switchover bits 1 and 2 read 1 once the group has been evaluated; initialization leaves them 0.
 ``STATUS`` reads 1 in bit 0 whenever an access gets OKAY, because accesses get ERROR until initialization ends.
 Counters wrap at 2^32, are cleared only by ``rst_n``, and lag the events that they count by a few cycles.
 Every frame is counted once, in ``CNT_FRAMES``, ``CNT_DISCARDS`` or ``CNT_DROPS``.
@@ -256,7 +257,7 @@ Resets
      - What it does alone
    * - ``rst_n``
      - 4 ``hclk`` cycles (80 ns)
-     - Clears the core, the tables (by the initialization pass) and the counters. Open and new AHB accesses get ERROR until initialization ends, and none of them is performed.
+     - Clears the core, the tables (by the initialization pass) and the counters. Open and new AHB accesses get ERROR until initialization ends. An access that the core had already performed when ``rst_n`` fell may have sent its forwarding update or message before the reset, because the acknowledgement needs two ``hclk`` cycles to reach the bridge; the reset then clears its effect on the tables. No other access answered ERROR is performed.
    * - ``hresetn``
      - 4 ``hclk`` cycles (80 ns)
      - Clears the bridge. An access cut short may or may not have been performed: the core finishes an access that it has started. The core keeps running, and the first transfer after the release is accepted.

@@ -228,7 +228,7 @@ A software access is issued in the first odd cycle after its request, so it is a
 A CC frame on an enabled path sets ``stamp`` to the current eighth count of the path's interval.
 If ``loc`` was set, it clears ``loc`` and reports the change.
 The RDI flag of a frame is its diagnostic code equal to 1 (Control Detection Time Expired, RFC 5880, Section 4.1).
-When three consecutive frames carry an RDI flag that differs from ``rdi``, ``rdi`` takes the new value.
+When three consecutive frames carry an RDI flag that differs from ``rdi``, ``rdi`` takes the new value; a frame whose flag equals ``rdi`` clears ``integ``.
 RDI is kept for software and does not enter protection, because PSC carries the far end's requests.
 A PSC or RPS record on an enabled path becomes an event with the path's group and role, and needs no write.
 Frames on a disabled path are discarded and counted.
@@ -359,6 +359,8 @@ A new command replaces the one in force, and the clear command removes it.
 A disabled group ignores defects, messages, commands and timer visits.
 PSC events act only on linear groups and RPS events only on ring groups, and unknown request codes are ignored.
 
+A timer visit sends at most one message, so a refresh pass that meets a pending repeat sends one message and uses up one repeat.
+
 The message is computed from the evaluated word: the local request if it ranks at least as high as the remote one, else NR; a group in DNR sends DNR.
 FPath is 1 for FS, SF, MS, WTR and DNR and 0 otherwise, Path is the selected path, PT is 2 (bidirectional) and R is ``revertive``.
 A message is sent when its content changes, then on the next two timer visits (``repeats``, decremented by each visit whether the message is sent or owed), and on every refresh pass for every enabled group.
@@ -386,7 +388,8 @@ In Switch the west span is blocked for FS, MS and a west SF, and the east span f
    =======  ===========================  ===================  =========
 
 A Switch held for FS or MS returns to Idle at once when the command clears, as any Switch does with ``WTR_TIME`` at zero.
-A remote WTR keeps a node in Pass, and a remote NR with no local request returns it to Idle.
+As in linear groups, the higher of the local and remote requests decides and the local request wins a tie.
+A remote WTR keeps a node in Pass and moves a node in any other state to Idle when no local request holds; a remote NR with no local request returns it to Idle.
 Pending ends in Idle when ``wtr`` reaches zero.
 In Switch the node sends its request east when the west span is blocked and west otherwise; in Pending it sends WTR east; in Idle and Pass it sends toward the span of the last received request.
 RPS messages carry zero in the FPath and Path fields.

@@ -26,6 +26,7 @@ module oam_lane
 
   output logic          init_done,
   output logic          sweep_done,
+  output logic          count_frame,
   output logic          count_discard,
   output logic          count_drop
 );
@@ -468,6 +469,7 @@ module oam_lane
   logic         report_loc;
   logic         message;
   logic         discard;
+  logic         taken;
   logic         write;
   logic         event_push;
   logic         message_drop;
@@ -483,6 +485,7 @@ module oam_lane
     report_loc = 1'b0;
     message = 1'b0;
     discard = 1'b0;
+    taken = 1'b0;
     write = 1'b0;
     if (merge_valid) begin
       case (merge.op)
@@ -504,6 +507,7 @@ module oam_lane
             discard = 1'b1;
           end else begin
             write = 1'b1;
+            taken = 1'b1;
             if (current.loc) begin
               next_defect.loc = 1'b0;
               report = 1'b1;
@@ -544,6 +548,7 @@ module oam_lane
     end
     event_push = (report | message) & event_room;
     message_drop = message & ~event_room;
+    taken = taken | (message & event_room);
 
     new_event = '0;
     new_event.group = merge.setup.group;
@@ -631,12 +636,14 @@ module oam_lane
     if (!rst_n) begin
       sw_done <= 1'b0;
       sweep_done <= 1'b0;
+      count_frame <= 1'b0;
       count_discard <= 1'b0;
       count_drop <= 1'b0;
       drop_held <= 1'b0;
     end else begin
       sw_done <= merge_valid && (merge.op == OP_READ || merge.op == OP_WRITE);
       sweep_done <= merge_valid && merge.op == OP_SWEEP && merge.entry == LAST_ENTRY;
+      count_frame <= taken;
       count_discard <= discard;
       count_drop <= queue_drop | message_drop | drop_held;
       drop_held <= queue_drop & message_drop;

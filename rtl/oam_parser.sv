@@ -19,7 +19,6 @@ module oam_parser
   output frame_record_t        record,
   output logic [NUM_LANES-1:0] record_valid,
   output logic                 count_beat,
-  output logic                 count_record,
   output logic                 count_discard
 );
 
@@ -160,14 +159,12 @@ module oam_parser
     if (!rst_n) begin
       record_valid <= '0;
       count_beat <= 1'b0;
-      count_record <= 1'b0;
       count_discard <= 1'b0;
     end else begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         record_valid[lane] <= beat_valid && beat_last && frame_accept && (32'(frame_lane) == lane);
       end
       count_beat <= beat_valid;
-      count_record <= beat_valid && beat_last && frame_accept;
       count_discard <= beat_valid && beat_last && !frame_accept;
     end
   end

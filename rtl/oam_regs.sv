@@ -35,8 +35,8 @@ module oam_regs
   input  logic [31:0]          soft_rdata,
 
   input  logic                 count_beat,
-  input  logic                 count_record,
   input  logic                 count_discard,
+  input  logic [NUM_LANES-1:0] lane_count_frame,
   input  logic [NUM_LANES-1:0] lane_count_discard,
   input  logic [NUM_LANES-1:0] lane_count_drop,
   input  logic                 sweep_done,
@@ -320,7 +320,7 @@ module oam_regs
   end
 
   logic                 beat_pulse;
-  logic                 record_pulse;
+  logic [NUM_LANES-1:0] lane_frame_pulse;
   logic                 discard_pulse;
   logic [NUM_LANES-1:0] lane_discard_pulse;
   logic [NUM_LANES-1:0] lane_drop_pulse;
@@ -333,7 +333,7 @@ module oam_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_pulse <= 1'b0;
-      record_pulse <= 1'b0;
+      lane_frame_pulse <= '0;
       discard_pulse <= 1'b0;
       lane_discard_pulse <= '0;
       lane_drop_pulse <= '0;
@@ -343,7 +343,7 @@ module oam_regs
       owed_pulse <= 1'b0;
     end else begin
       beat_pulse <= count_beat;
-      record_pulse <= count_record;
+      lane_frame_pulse <= lane_count_frame;
       discard_pulse <= count_discard;
       lane_discard_pulse <= lane_count_discard;
       lane_drop_pulse <= lane_count_drop;
@@ -354,21 +354,24 @@ module oam_regs
     end
   end
 
+  logic [3:0] lane_frames;
   logic [3:0] lane_discards;
   logic [3:0] lane_drops;
 
   // lane pulses that fall in one cycle
   always_comb begin
+    lane_frames = 4'd0;
     lane_discards = 4'd0;
     lane_drops = 4'd0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_frames = lane_frames + 4'(lane_frame_pulse[lane]);
       lane_discards = lane_discards + 4'(lane_discard_pulse[lane]);
       lane_drops = lane_drops + 4'(lane_drop_pulse[lane]);
     end
   end
 
   logic       beat_step;
-  logic [5:0] frame_step;
+  logic [3:0] frame_step;
   logic [3:0] discard_step;
   logic [3:0] drop_step;
   logic       sweep_step;
@@ -376,12 +379,11 @@ module oam_regs
   logic       message_step;
   logic       owed_step;
 
-  // A record counts as a frame when it is sent, and leaves the count again if its lane discards
-  // or drops it, so that every frame is counted once in frames, discards or drops.
+  // A frame counts when its lane takes it, so that every frame is counted once in frames, discards or drops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_step <= 1'b0;
-      frame_step <= 6'd0;
+      frame_step <= 4'd0;
       discard_step <= 4'd0;
       drop_step <= 4'd0;
       sweep_step <= 1'b0;
@@ -390,7 +392,7 @@ module oam_regs
       owed_step <= 1'b0;
     end else begin
       beat_step <= beat_pulse;
-      frame_step <= 6'(record_pulse) - 6'(lane_discards) - 6'(lane_drops);
+      frame_step <= lane_frames;
       discard_step <= 4'(discard_pulse) + lane_discards;
       drop_step <= lane_drops;
       sweep_step <= sweep_pulse;
@@ -408,7 +410,7 @@ module oam_regs
       end
     end else begin
       counter[CNT_BEATS] <= counter[CNT_BEATS] + 32'(beat_step);
-      counter[CNT_FRAMES] <= counter[CNT_FRAMES] + 32'(signed'(frame_step));
+      counter[CNT_FRAMES] <= counter[CNT_FRAMES] + 32'(frame_step);
       counter[CNT_DISCARDS] <= counter[CNT_DISCARDS] + 32'(discard_step);
       counter[CNT_DROPS] <= counter[CNT_DROPS] + 32'(drop_step);
       counter[CNT_SWEEPS] <= counter[CNT_SWEEPS] + 32'(sweep_step);

@@ -86,7 +86,6 @@ module sanaga_oam
   frame_record_t        record;
   logic [NUM_LANES-1:0] record_valid;
   logic                 count_beat;
-  logic                 count_record;
   logic                 count_discard;
 
   oam_parser #(
@@ -104,7 +103,6 @@ module sanaga_oam
     .record        (record),
     .record_valid  (record_valid),
     .count_beat    (count_beat),
-    .count_record  (count_record),
     .count_discard (count_discard)
   );
 
@@ -113,6 +111,7 @@ module sanaga_oam
   logic [NUM_LANES-1:0] lane_event_valid;
   logic [NUM_LANES-1:0] lane_event_ready;
   event_t               lane_event [NUM_LANES];
+  logic [NUM_LANES-1:0] lane_count_frame;
   logic [NUM_LANES-1:0] lane_count_discard;
   logic [NUM_LANES-1:0] lane_count_drop;
   logic [NUM_LANES-1:0] lane_sweep_done;
@@ -146,6 +145,7 @@ module sanaga_oam
       .event_out     (lane_event[lane]),
       .init_done     (lane_init_done[lane]),
       .sweep_done    (lane_sweep_done[lane]),
+      .count_frame   (lane_count_frame[lane]),
       .count_discard (lane_count_discard[lane]),
       .count_drop    (lane_count_drop[lane])
     );
@@ -334,8 +334,8 @@ module sanaga_oam
     .soft_done          (soft_done),
     .soft_rdata         (soft_rdata),
     .count_beat         (count_beat),
-    .count_record       (count_record),
     .count_discard      (count_discard),
+    .lane_count_frame   (lane_count_frame),
     .lane_count_discard (lane_count_discard),
     .lane_count_drop    (lane_count_drop),
     .sweep_done         (lane_sweep_done[0]),
