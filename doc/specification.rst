@@ -493,8 +493,10 @@ A horizontal signal needs about 0.7 um of channel height after the layer adjustm
 The floorplan script counts the estimated crossings at each channel mouth against that capacity before routing, and the trial global route reports the overflow at each mouth.
 Soft placement blockages cover 200 um at each end of every channel, so that the placer leaves the mouths to the crossing signals, and 8 um halos keep cells off the macro edges.
 
-Path banks are placed mirrored (``MY``) so that port 0's side pins face their own band, and group tables unmirrored (``R0``) so that theirs face the engine; the southernmost macro of each column is turned (``R180`` or ``MX``) so that its fewer port-1 pins face the core edge.
-SW0 and SW1 are placed with port 0 facing band 2.
+Path banks are placed mirrored (``MY``) so that port 0's side pins face their own band, and group tables unmirrored (``R0``) so that theirs face the engine.
+Every port 1 faces a channel, where its capture registers sit, because its read-data pins may drive only 27.6 fF.
+The northernmost macro of each column is therefore turned (``R180`` or ``MX``) and the others are upright, and the faces toward the core edge carry port 0.
+SW0 (``R180``) and SW1 (``MY``) are placed with port 1 facing band 2.
 
 Pins
 ~~~~

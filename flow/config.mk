@@ -10,8 +10,8 @@ export SYNTH_NETLIST_FILES = $(SANAGA_NETLIST)
 export SDC_FILE = $(DESIGN_SDC)
 export SYNTH_HIERARCHICAL = 0
 
-# SRAM views; the timing libraries are the copies without the 0.04 ns pin limit
-export ADDITIONAL_LEFS = $(SRAM_LEFS)
+# SRAM views: LEF copies with antenna gate areas, and timing libraries without the 0.04 ns pin limit
+export ADDITIONAL_LEFS = $(SRAM_FLOW_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_REPAIR_LIBS)
 export ADDITIONAL_GDS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds)
@@ -54,6 +54,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/port_nets.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
@@ -61,11 +62,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# Skip the stock metric reports. With scan_en left free ahead of the clock gates, report_checks -from can run
+# without end there, and the clock tree step and the ECO print their own slack.
+export SKIP_REPORT_METRICS = 1
+
 # routing
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/channel_count.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/opening_overflow.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ECO and sign-off extraction, with the kit's rules for the slow and the fast corner
+export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.03

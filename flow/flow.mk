@@ -13,6 +13,7 @@ DESIGN_PARAMETERS := NUM_LANES=$(NUM_LANES)
 # sources, in the order that the design description gives
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/sanaga_oam.func.sdc
+LAYOUT_SDC := constraints/sanaga_oam.flow.sdc
 SHIFT_SDC := constraints/sanaga_oam.shift.sdc
 COMMON_SDC := constraints/sanaga_oam.common.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
@@ -44,15 +45,18 @@ LOGS := $(ORFS_DIR)/logs/sky130hd/$(DESIGN_TOP)/base
 SRAM_LIBS := $(SRAM_KIT_LIBS)
 SRAM_REPAIR_LIBS := $(foreach master,$(SRAM_MASTERS),$(VIEW_DIR)/$(master)_TT_1p8V_25C.lib)
 
+# The layout reads SRAM LEF copies whose input pins carry an antenna gate area.
+SRAM_FLOW_LEFS := $(foreach master,$(SRAM_MASTERS),$(abspath $(VIEW_DIR))/$(master).lef)
+
 export FLOW_ROOT := $(CURDIR)
-export SRAM_LEFS SRAM_REPAIR_LIBS SLOW_STDCELL_LIB FAST_STDCELL_LIB
+export SRAM_LEFS SRAM_FLOW_LEFS SRAM_REPAIR_LIBS SLOW_STDCELL_LIB FAST_STDCELL_LIB
 export DESIGN_SDC := $(abspath $(FLOW_SDC))
 export SANAGA_NETLIST := $(abspath $(SYNTH_NETLIST))
 
 include flow/config.mk
 include tools/tools.mk
 
-.PHONY: synth floorplan place place-timing grt cts route-grt route views floorplan-check utilization power-sources picture early equivalence flow-clean
+.PHONY: synth floorplan place place-timing grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence flow-clean
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl
 	$(SYNTH_RECIPE)
@@ -66,13 +70,17 @@ $(VIEW_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_views
 	mkdir -p $(VIEW_DIR)
 	flow/sram_views.sh $< $@
 
-views: $(SRAM_REPAIR_LIBS)
+$(abspath $(VIEW_DIR))/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_lef.sh
+	mkdir -p $(VIEW_DIR)
+	flow/sram_lef.sh $< $@
+
+views: $(SRAM_REPAIR_LIBS) $(SRAM_FLOW_LEFS)
 
 # The stock flow reads the constraints through a file of its own, which sources the committed one, so
 # that source lines inside count from the constraints folder wherever the flow copies it.
-$(FLOW_SDC): $(FUNC_SDC) $(COMMON_SDC)
+$(FLOW_SDC): $(LAYOUT_SDC) $(FUNC_SDC) $(COMMON_SDC)
 	mkdir -p $(dir $@)
-	echo "source $(abspath $(FUNC_SDC))" > $@
+	echo "source $(abspath $(LAYOUT_SDC))" > $@
 
 # Hand the netlist to the stock flow as if its own synthesis had made it. Marking its first synthesis
 # step done keeps it from running again, and a new netlist or new constraints start the layout anew.
@@ -130,18 +138,84 @@ picture: $(RESULTS)/3_place.def
 	PICTURE_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
 	klayout -zz -r scripts/layout_picture.py
 
+# The picture of the final layout for the README, from the final DEF.
+final-picture: final
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(REPORTS)/6_final.png \
+	PICTURE_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+	klayout -zz -r scripts/layout_picture.py
+
 early: $(RESULTS)/3_place.def
-	signoff run signoff/sanaga_oam.toml --early $< --out $(BUILD_DIR)/signoff_early
+	signoff run signoff/sanaga_oam.toml -D build=$(BUILD_DIR) --early $< --out $(BUILD_DIR)/signoff_early
 
 cts: place
 	$(ORFS_MAKE) cts
 
-# The stock global route after the clock tree, with the same channel count and opening report.
+# The global route after the clock tree, with the channel count, the opening report and antenna repair.
 route-grt: cts
 	$(ORFS_MAKE) grt
 
-route: place
+route: route-grt
 	$(ORFS_MAKE) route
+
+# The ECO repairs, on extracted parasitics, what the routed layout still misses, and hands the layout to
+# the final report in place of the stock density fill, which this kit's flow leaves out.
+ECO_DB := $(RESULTS)/6_1_fill.odb
+eco: route
+	if [ ! -e $(ECO_DB) ] || [ -n "$$(find $(RESULTS)/5_route.odb flow/eco.tcl -newer $(ECO_DB))" ]; then \
+		$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; \
+		test -e $(ECO_DB) -a $(ECO_DB) -nt $(RESULTS)/5_route.odb; \
+	fi
+
+# Final report, DEF, netlist and GDS, with the port shapes copied to the drawing layers.
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+final: eco
+	if [ ! -e $(FINAL_GDS) ] || [ -n "$$(find $(ECO_DB) flow/gds_pins.py -newer $(FINAL_GDS))" ]; then \
+		$(ORFS_MAKE) do-6_final.sdc do-6_report do-gds && \
+		GDS_FILE=$(FINAL_GDS) klayout -zz -r flow/gds_pins.py; \
+	fi
+
+gds: final
+
+# The project's own checks of the final layout
+CHECK_DIR := $(BUILD_DIR)/checks
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_NETLIST := $(RESULTS)/6_final.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),model/sram/$(master).sv)
+TYPICAL_STDCELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+RCX_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+scan-shift:
+	mkdir -p $(CHECK_DIR)
+	THREADS=$(FLOW_THREADS) scripts/scan_shift.sh $(FINAL_NETLIST) $(REPORTS)/scan_chains.rpt $(CHECK_DIR)/scan_shift
+
+RESET_X_NETLIST ?= $(FINAL_NETLIST)
+RESET_X_DIR := $(CHECK_DIR)/reset_x
+reset-x:
+	$(RESET_X_RECIPE)
+
+# Skew and insertion delay at the port registers, in each mode at each corner.
+SKEW_LAYOUT ?= $(FINAL_ODB)
+port-skew:
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for mode in func shift; do \
+		SKEW_LAYOUT=$(SKEW_LAYOUT) SKEW_MODE=$$mode SKEW_SDC=$(abspath constraints/sanaga_oam.$$mode.sdc) \
+		SKEW_SPEF_DIR=$(CHECK_DIR)/spef SKEW_MACRO_LIBS="$(SRAM_KIT_LIBS)" TYPICAL_STDCELL_LIB=$(TYPICAL_STDCELL_LIB) \
+		RCX_RULES_SLOW=$(RCX_RULES_SLOW) RCX_RULES_TYPICAL=$(RCX_RULES_TYPICAL) RCX_RULES_FAST=$(RCX_RULES_FAST) \
+		$(PNR_SCRIPT) scripts/port_skew.tcl 2>&1 | tee $(CHECK_DIR)/port_skew_$$mode.log; \
+		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+final-utilization:
+	$(MAKE) --no-print-directory utilization CHECK_LAYOUT=$(FINAL_ODB)
+
+# Remove what the flow and the checks built, and keep the sign-off runs.
+flow-clean-all:
+	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR) $(CHECK_DIR) $(FLOW_SDC) $(EQUIV_DIR)
 
 # Restart from one stage: make redo-STAGE, for instance redo-3_3_place_gp.
 redo-%:

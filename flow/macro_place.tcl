@@ -43,9 +43,11 @@ if {$band2 < $narrow_w + 2 * $halo} {
     error "floorplan: band 2 of [format %.1f $band2] um cannot take a switchover table of [format %.1f $narrow_w] um"
 }
 
-# Place each column from north to south. The north and south faces of the column's end macros carry the
-# fewer pins (port 1), and the side pins of port 0 face the column's own logic: east for the path banks,
-# west for the group tables.
+# Place each column from north to south. Port 1 (read address and read data) lies on a macro's north face
+# when upright, and its data pins may drive only 27.6 fF, so every port 1 faces a channel, where its
+# capture registers can sit: the top macro is flipped, the others upright. The strips along the core's
+# edges take the write port's inputs instead, whose drivers repair can place there. The side pins of port 0
+# face the column's own logic: east for the path banks, west for the group tables.
 set upright [dict create A MY B MY C R0]
 set flipped [dict create A R180 B R180 C MX]
 foreach column {A B C} {
@@ -60,7 +62,7 @@ foreach column {A B C} {
     set row 0
     foreach inst $macros {
         set top [snap_top [expr {$core_y1 - $edge_gap - $row * $pitch}]]
-        set orient [expr {$row == $count - 1 ? [dict get $flipped $column] : [dict get $upright $column]}]
+        set orient [expr {$row == 0 ? [dict get $flipped $column] : [dict get $upright $column]}]
         set x [dict get $column_x $column]
         set y [expr {$top - $wide_h}]
         $inst setOrient $orient
@@ -71,22 +73,24 @@ foreach column {A B C} {
     }
 }
 
-# Put the switchover tables at the ends of band 2, port 0 facing the band and its side pins facing the
-# engine beside column C. The wider side gap is on the east, where those pins are.
+# Put the switchover tables at the ends of band 2, port 1 (the read port, as for the other macros) facing
+# the band and the side pins facing the engine beside column C. The wider side gap is on the east, where
+# those pins are.
 set band2_x0 [expr {[dict get $column_x B] + $wide_w}]
 set band2_x1 [dict get $column_x C]
 set switch_x [snap_x [expr {$band2_x0 + ($band2_x1 - $band2_x0 - $narrow_w) / 4}] $core_x0 $site_w]
 set north_y [expr {[snap_top [expr {$core_y1 - $edge_gap}]] - $narrow_h}]
 set south_y [expr {round(($core_y0 + $edge_gap) * 200.0) / 200.0}]
-foreach inst [dict get $groups SW] orient {MY R180} y [list $north_y $south_y] {
+foreach inst [dict get $groups SW] orient {R180 MY} y [list $north_y $south_y] {
     $inst setOrient $orient
     $inst setLocation [expr {round($switch_x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus LOCKED
     puts "floorplan: [$inst getName] $orient at ([format %.3f $switch_x], [format %.3f $y])"
 }
 
-# Keep cells out of the strips between the macros and the core's north and south edges, and out of the
-# narrow gaps beside the switchover tables, which are left to routing.
+# Keep the placer out of the strips between the macros and the core's north and south edges, which carry
+# the wires to the end macros' outer faces, and keep cells out of the narrow gaps beside the switchover
+# tables. The strips are soft, so that legalization and repair may still put buffers there.
 proc block_area {block dbu x0 y0 x1 y1 soft} {
     if {$x1 - $x0 < 0.5 || $y1 - $y0 < 0.5} return
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -94,16 +98,17 @@ proc block_area {block dbu x0 y0 x1 y1 soft} {
     if {$soft} { $blockage setSoft }
 }
 set hard 0
+set strips 0
 foreach column {A B C SW} {
     foreach inst [dict get $groups $column] {
         lassign [sanaga_box $inst] x0 y0 x1 y1
         if {$y1 + $edge_gap + $halo > $core_y1} {
-            block_area $block $dbu [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] $core_y1 0
-            incr hard
+            block_area $block $dbu [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] $core_y1 1
+            incr strips
         }
         if {$y0 - $edge_gap - $halo < $core_y0} {
-            block_area $block $dbu [expr {$x0 - $halo}] $core_y0 [expr {$x1 + $halo}] $y0 0
-            incr hard
+            block_area $block $dbu [expr {$x0 - $halo}] $core_y0 [expr {$x1 + $halo}] $y0 1
+            incr strips
         }
     }
 }
@@ -124,4 +129,4 @@ foreach channel [sanaga_channels] {
     block_area $block $dbu [expr {$x1 - $depth}] $y0 $x1 $y1 1
     incr soft 2
 }
-puts "floorplan: $hard hard blockages at edges and gaps, $soft soft blockages at channel mouths"
+puts "floorplan: $strips soft blockages along the core edges, $hard hard blockages in gaps, $soft soft blockages at channel mouths"

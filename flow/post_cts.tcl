@@ -4,6 +4,22 @@
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement
+
+# Compare the SRAMs' clock arrival with the mean of the registers'. A macro clocked far ahead of the flops
+# that feed it costs those paths setup and its inputs hold buffers, so stop at more than 0.5 ns.
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+foreach corner {slow fast} {
+    set mean [mean_of [dict values [clock_arrivals [register_clock_pins clk] clk $corner]]]
+    set macros [dict values [clock_arrivals [macro_clock_pins] clk $corner]]
+    set earliest [tcl::mathfunc::min {*}$macros]
+    set latest [tcl::mathfunc::max {*}$macros]
+    puts [format "clock tree: %s corner, registers at %.3f ns on average, %d SRAM clock pins at %.3f to %.3f ns" \
+        $corner $mean [llength $macros] $earliest $latest]
+    if {$mean - $earliest > 0.5} {
+        error "clock tree: an SRAM is clocked [format %.3f [expr {$mean - $earliest}]] ns before the registers"
+    }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -7,8 +7,10 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
 
-   =======  =======  ==================  ========  ===  =========  ========  ==========  ==========  ==========================
-   Run      Commit   Stage reached       WNS (ns)  TNS  Hold (ns)  Overflow  DRC         Area (mm2)  Record
-   =======  =======  ==================  ========  ===  =========  ========  ==========  ==========  ==========================
-   trial-1  90b09de  trial global route  +0.004    0    not timed  3,274     not routed  0.377       ``runs/trial-netlist.rst``
-   =======  =======  ==================  ========  ===  =========  ========  ==========  ==========  ==========================
+   =========  =======  ==================  ========  ======  =========  ========  ==========  ==========  ==========================
+   Run        Commit   Stage reached       WNS (ns)  TNS     Hold (ns)  Overflow  DRC         Area (mm2)  Record
+   =========  =======  ==================  ========  ======  =========  ========  ==========  ==========  ==========================
+   trial-1    90b09de  trial global route  +0.004    0       not timed  3,274     not routed  0.377       ``runs/trial-netlist.rst``
+   signoff-1  08edf08  sign-off, FAIL      +0.589    0       +0.060     236       0           0.388       ``runs/signoff-first.rst``
+   signoff-3  336cdfa  sign-off, FAIL      +1.431    0       +0.108     2,735     0           0.343       ``runs/signoff-first.rst``
+   =========  =======  ==================  ========  ======  =========  ========  ==========  ==========  ==========================

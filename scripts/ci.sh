@@ -5,6 +5,7 @@ set -uo pipefail
 passed=0
 failed=0
 mkdir -p build/ci
+threads="${THREADS:-8}"
 
 # run one step and log it
 step() {
@@ -15,18 +16,31 @@ step() {
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: step $name passed in $((SECONDS - start)) s"
+    grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^check:|^utilization:" "build/ci/$name.log" | head -n 60
   else
     failed=$((failed + 1))
     echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
-    tail -n 40 "build/ci/$name.log"
+    tail -n 60 "build/ci/$name.log"
   fi
 }
 
+# function: the bench on the RTL, and mutants
 step function signoff run signoff/sanaga_oam.toml --only lock,design,bench,mutants --out build/ci/function
-step flow make place grt
-step early make early
-step equivalence make equivalence
-step floorplan make floorplan-check
+
+# the layout at full size through detailed routing, the ECO and the GDS
+step flow make final THREADS="$threads"
+
+# constraints and taps on the placed layout
+step early make early THREADS="$threads"
+
+# the final netlist against the RTL
+step equivalence make equivalence-final THREADS="$threads"
+
+# floorplan and scan targets on the final layout
+step floorplan make floorplan-check final-utilization THREADS="$threads"
+
+# macros, supplies, routing, antennas, constraints and slack of the final layout; misses fail unless listed
+step layout signoff run signoff/sanaga_oam.toml --only lock,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc --out build/ci/layout
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"

@@ -115,8 +115,8 @@ foreach inst $macros {
 }
 lassign [dict get $groups SW] north south
 if {[lindex [sanaga_box $north] 1] < [lindex [sanaga_box $south] 1]} { lassign [list $south $north] north south }
-if {[$north getOrient] ni {R0 MY}} { lappend bad "[$north getName] turns port 0 away from the band" }
-if {[$south getOrient] ni {MX R180}} { lappend bad "[$south getName] turns port 0 away from the band" }
+if {[$north getOrient] ni {MX R180}} { lappend bad "[$north getName] turns its read port away from the band" }
+if {[$south getOrient] ni {R0 MY}} { lappend bad "[$south getName] turns its read port away from the band" }
 verdict macros [expr {![llength $bad]}] "[llength $macros] macros; [lrange $bad 0 3]"
 
 # channels and keep-outs

@@ -2,6 +2,14 @@
 
 # Read the layout, a database or a DEF with its LEF files.
 set layout $::env(UTIL_LAYOUT)
+set inputs [list $layout]
+if {[file extension $layout] eq ".def"} { lappend inputs {*}$::env(UTIL_LEFS) }
+foreach input $inputs {
+    if {![file readable $input]} {
+        puts "utilization: FAIL, cannot read $input"
+        exit 1
+    }
+}
 if {[file extension $layout] eq ".def"} {
     foreach lef $::env(UTIL_LEFS) { read_lef $lef }
     read_def $layout
@@ -9,10 +17,15 @@ if {[file extension $layout] eq ".def"} {
     read_db $layout
 }
 set target [expr {[info exists ::env(UTIL_TARGET)] ? $::env(UTIL_TARGET) : 53.0}]
+set limit [expr {[info exists ::env(UTIL_MAX)] ? $::env(UTIL_MAX) : 58.0}]
 set margin [expr {[info exists ::env(CORE_MARGIN)] ? $::env(CORE_MARGIN) : 20.0}]
 set aspect 1.4
 
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "utilization: FAIL, $layout holds no design"
+    exit 1
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -55,3 +68,9 @@ puts [format "utilization: %d standard cells of %.3f mm2, taps %.3f mm2" $cells 
 puts [format "utilization: %.1f%% of the core less the macros (target %.0f%%); %.1f%% with the macros counted" \
     $utilization $target $whole]
 puts [format "utilization: %.0f%% would give a die of %.0f x %.0f um" $target $width $height]
+
+if {$utilization > $limit} {
+    puts [format "utilization: FAIL, %.1f%% is over the limit of %.0f%%" $utilization $limit]
+    exit 1
+}
+puts [format "utilization: PASS, %.1f%% is within the limit of %.0f%%" $utilization $limit]

@@ -2,22 +2,27 @@
 include = "signoff/sanaga_oam.limits.toml"
 name = "sanaga_oam-$rev"
 design = "design.json"
-patience = 4
+patience = 3
 
+# make signoff passes the build folder of the revision (-D build=...).
 [vars]
 rev = "base"
+build = "build/base"
 
 [files]
-synth = "build/$rev/synth/sanaga_oam.v"
-def = "build/$rev/orfs/results/sky130hd/sanaga_oam/base/6_final.def"
-gds = "build/$rev/orfs/results/sky130hd/sanaga_oam/base/6_final.gds"
+synth = "$build/synth/sanaga_oam.v"
+def = "$build/orfs/results/sky130hd/sanaga_oam/base/6_final.def"
+gds = "$build/orfs/results/sky130hd/sanaga_oam/base/6_final.gds"
 
+# The layout reads copies of the kit's SRAM LEFs that give every input pin an antenna gate area.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["model/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[mode]]
