@@ -70,4 +70,14 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml
 endef
 
+# Four-state reset test of a netlist (RESET_X_NETLIST) with the kit's cell models, from an unknown start.
+define RESET_X_RECIPE
+rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
+test -r $(RESET_X_NETLIST) || { echo "reset x: FAIL, cannot read $(RESET_X_NETLIST)"; exit 1; }
+$(SIM_EXE) sim --top reset_x_tb --seed 1 -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+	--threads $(FLOW_THREADS) --cache $(RESET_X_DIR)/cache \
+	$(CELL_MODELS) $(SRAM_MODELS) $(RESET_X_NETLIST) tests/reset_x_tb.sv 2>&1 | tee $(RESET_X_DIR)/sim.log; \
+test $${PIPESTATUS[0]} -eq 0 && grep -q '^reset x: PASS' $(RESET_X_DIR)/sim.log
+endef
+
 endif
