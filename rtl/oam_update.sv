@@ -148,6 +148,7 @@ module oam_update
       message_tail <= '0;
       message_room <= 1'b1;
       egr_tvalid <= 1'b0;
+      egr_tlast <= 1'b0;
       count_message <= 1'b0;
     end else begin
       message_count <= message_count + 3'(message_valid && !message_bypass)
@@ -165,6 +166,11 @@ module oam_update
       end else if (message_sent) begin
         egr_tvalid <= 1'b0;
       end
+      if (message_load) begin
+        egr_tlast <= 1'b0;
+      end else if (beat_sent && !egr_tlast) begin
+        egr_tlast <= 1'b1;
+      end
       count_message <= message_sent;
     end
   end
@@ -176,12 +182,10 @@ module oam_update
     if (message_load) begin
       egr_tdata <= {8'h10, 8'h00, message_next.ring ? ACH_RPS : ACH_PSC, payload};
       egr_tkeep <= 8'hFF;
-      egr_tlast <= 1'b0;
       egr_tuser <= {message_next.direction, message_next.group};
     end else if (beat_sent && !egr_tlast) begin
       egr_tdata <= '0;
       egr_tkeep <= 8'hF0;
-      egr_tlast <= 1'b1;
     end
   end
 
