@@ -22,8 +22,8 @@ export SLOW_LIB_FILES = $(SLOW_STDCELL_LIB) $(SRAM_REPAIR_LIBS)
 export FAST_LIB_FILES = $(FAST_STDCELL_LIB) $(SRAM_REPAIR_LIBS)
 
 # floorplan
-DIE_WIDTH ?= 2920
-DIE_HEIGHT ?= 2085
+DIE_WIDTH ?= 2926
+DIE_HEIGHT ?= 2090
 CORE_MARGIN ?= 20
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
@@ -36,10 +36,11 @@ export MACRO_HALO = 8
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export BAND1_SHARE = 0.42
 
-# Keep 20 um of core between each column's ends and the core edge, since the end macros' outer faces carry
-# pins as well. Cover 200 um of each channel end with a soft blockage, which cut the trial route's overflow
-# by 43% against 40 um.
-export MACRO_EDGE_GAP = 20
+# Keep 40 um of core between each column's ends and the core edge, since the end macros' outer faces carry
+# pins as well. At 20 um the rows there were too short for taps, so repair could not buffer the write ports on
+# those faces. Cover 200 um of each channel end with a soft blockage, which cut the trial route's overflow by
+# 43% against 40 um.
+export MACRO_EDGE_GAP = 40
 export MOUTH_DEPTH = 200
 
 # taps and power grid

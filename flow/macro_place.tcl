@@ -89,16 +89,16 @@ foreach inst [dict get $groups SW] orient {R180 MY} y [list $north_y $south_y] {
 }
 
 # Keep the placer out of the strips between the macros and the core's north and south edges, which carry
-# the wires to the end macros' outer faces, and keep cells out of the narrow gaps beside the switchover
-# tables. The strips are soft, so that legalization and repair may still put buffers there.
+# the wires to the end macros' outer faces, and out of the narrow gaps beside the switchover tables. All
+# are soft, so that legalization and repair may still put buffers there and the taps under them stay legal.
 proc block_area {block dbu x0 y0 x1 y1 soft} {
     if {$x1 - $x0 < 0.5 || $y1 - $y0 < 0.5} return
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     if {$soft} { $blockage setSoft }
 }
-set hard 0
 set strips 0
+set soft 0
 foreach column {A B C SW} {
     foreach inst [dict get $groups $column] {
         lassign [sanaga_box $inst] x0 y0 x1 y1
@@ -114,19 +114,18 @@ foreach column {A B C SW} {
 }
 foreach inst [dict get $groups SW] {
     lassign [sanaga_box $inst] x0 y0 x1 y1
-    block_area $block $dbu $band2_x0 $y0 $x0 $y1 0
-    block_area $block $dbu $x1 $y0 $band2_x1 $y1 0
-    incr hard 2
+    block_area $block $dbu $band2_x0 $y0 $x0 $y1 1
+    block_area $block $dbu $x1 $y0 $band2_x1 $y1 1
+    incr soft 2
 }
 
 # Cover each channel's mouths with soft blockages, so that the placer leaves their tracks to the
 # signals that cross the column.
 set depth $::env(MOUTH_DEPTH)
-set soft 0
 foreach channel [sanaga_channels] {
     lassign $channel column x0 y0 x1 y1
     block_area $block $dbu $x0 $y0 [expr {$x0 + $depth}] $y1 1
     block_area $block $dbu [expr {$x1 - $depth}] $y0 $x1 $y1 1
     incr soft 2
 }
-puts "floorplan: $strips soft blockages along the core edges, $hard hard blockages in gaps, $soft soft blockages at channel mouths"
+puts "floorplan: $strips soft blockages along the core edges, $soft soft blockages in the gaps beside the switchover tables and at channel mouths"
