@@ -6,7 +6,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# A block timing view is written without the driving cell, which it would count into every arc.
+if {![info exists ::sanaga_block_view]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # on-chip variation

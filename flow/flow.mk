@@ -56,7 +56,9 @@ export SANAGA_NETLIST := $(abspath $(SYNTH_NETLIST))
 include flow/config.mk
 include tools/tools.mk
 
-.PHONY: synth floorplan place place-timing grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence flow-clean
+
+.PHONY: handoff
+.PHONY: synth floorplan place place-timing grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl
 	$(SYNTH_RECIPE)
@@ -65,6 +67,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
 equivalence: $(SYNTH_NETLIST)
 	$(EQUIV_RECIPE)
+
+# Prove the final netlist of the layout equal to the RTL.
+EQUIV_FINAL_DIR ?= $(BUILD_DIR)/equiv_final
+equivalence-final:
+	$(EQUIV_FINAL_RECIPE)
 
 $(VIEW_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_views.sh
 	mkdir -p $(VIEW_DIR)
@@ -177,6 +184,26 @@ final: eco
 
 gds: final
 
+# Hand-off views: the abstract LEF and a Liberty timing view for each corner, beside the final GDS, netlist,
+# SPEF and SDC.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(HANDOFF_DIR)/
+	for corner in $(HANDOFF_CORNERS); do \
+		VIEW_DB=$(FINAL_ODB) VIEW_CORNER=$$corner VIEW_STDCELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+		VIEW_SRAM_LIBS="$(SRAM_KIT_LIBS)" VIEW_SDC=$(abspath $(FUNC_SDC)) \
+		VIEW_RC_RULES=$$(case $$corner in ss*) echo $(RC_RULES_ss_100C_1v60);; tt*) echo $(RC_RULES_tt_025C_1v80);; *) echo $(RC_RULES_ff_n40C_1v95);; esac) \
+		VIEW_SPEF=$(HANDOFF_DIR)/sanaga_oam_$$corner.spef VIEW_LIB=$(HANDOFF_DIR)/sanaga_oam_$$corner.lib \
+		VIEW_LEF=$$(test $$corner = tt_025C_1v80 && echo $(HANDOFF_DIR)/sanaga_oam.lef) \
+		$(PNR_SCRIPT) flow/views.tcl || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)
+
 # The project's own checks of the final layout
 CHECK_DIR := $(BUILD_DIR)/checks
 FINAL_ODB := $(RESULTS)/6_final.odb
@@ -215,7 +242,7 @@ final-utilization:
 
 # Remove what the flow and the checks built, and keep the sign-off runs.
 flow-clean-all:
-	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR) $(CHECK_DIR) $(FLOW_SDC) $(EQUIV_DIR)
+	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR) $(CHECK_DIR) $(FLOW_SDC) $(EQUIV_DIR) $(EQUIV_FINAL_DIR)
 
 # Restart from one stage: make redo-STAGE, for instance redo-3_3_place_gp.
 redo-%:
