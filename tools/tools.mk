@@ -70,6 +70,34 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml
 endef
 
+# Equivalence of the final netlist with the RTL, in functional mode. Scan is held off, and the rewired scan
+# outputs are taken off the reference and off a copy of the netlist, where they become plain wires.
+define EQUIV_FINAL_RECIPE
+rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+test -r $(FINAL_NETLIST) || { echo "equivalence: cannot read $(FINAL_NETLIST)"; exit 1; }
+$(SYNTH_EXE) ref --top $(DESIGN_TOP) --lib $(SLOW_STDCELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	$(foreach parameter,$(DESIGN_PARAMETERS),-G $(parameter)) --remove-port scan_out \
+	--findings $(EQUIV_FINAL_DIR)/in/ref.findings -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES)
+python3 -c 'import re, sys; text = open(sys.argv[1]).read(); text = re.sub(r",\s*scan_out\);", ");", text, count=1); text = text.replace(" output [15:0] scan_out;", " wire [15:0] scan_out;", 1); open(sys.argv[2], "w").write(text)' \
+	$(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/net.v
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: $(DESIGN_TOP)"; \
+  echo "verilog_design2_top: $(DESIGN_TOP)"; \
+  echo "liberty_files: [$(SLOW_STDCELL_LIB), $(subst $(space),$(comma) ,$(strip $(SRAM_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [clk, hclk]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "threads: $(SYNTH_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL)"; \
+  echo "report_json: equiv.json"; } > $(EQUIV_FINAL_DIR)/job.yaml
+cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_EXE) --config job.yaml
+endef
+
 # Four-state reset test of a netlist (RESET_X_NETLIST) with the kit's cell models, from an unknown start.
 define RESET_X_RECIPE
 rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
