@@ -520,6 +520,18 @@ The sign-off command's ``utilisation_pct`` counts the macros too, so ``scripts/u
 The trial netlist gives 18.3% on the trial die, against the target of 53%.
 53% would need a die of about 2,567 by 1,834 um, which cannot hold a column of four macros with channels of 100 um; this is recorded in the run record of the trial netlist.
 
+Revisions and RTL freeze
+------------------------
+
+The base RTL is frozen at commit a0f8e98.
+A later change to it needs a reason from a report, a review or a failing test, written in its commit.
+
+The outline is fixed for both revisions at 2,926 by 2,090 um (6.115 mm2), with the core 20 um inside (2,886 by 2,050 um, 5.910 mm2) and 3.821 mm2 of macros.
+It is the smallest 1.4:1 outline at which the three columns keep channels of at least 100 um and the end macros 40 um from the core edge, where the rows are tall enough for taps.
+With the frozen RTL, utilization as defined above is 16.5% (run signoff-4).
+53% would give a 2,550 by 1,822 um die, which cannot hold a column of four macros with 100 um channels, so the 53% target is not met and stays listed.
+The final revision adds fault-management reception in the four reserved path-bank bits and a fault event, inside this outline and with the same pins and macro places, at no more than 58% utilization.
+
 Model checking
 --------------
 

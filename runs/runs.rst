@@ -7,10 +7,12 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
 
-   =========  =======  ==================  ========  ======  =========  ========  ==========  ==========  ==========================
-   Run        Commit   Stage reached       WNS (ns)  TNS     Hold (ns)  Overflow  DRC         Area (mm2)  Record
-   =========  =======  ==================  ========  ======  =========  ========  ==========  ==========  ==========================
-   trial-1    90b09de  trial global route  +0.004    0       not timed  3,274     not routed  0.377       ``runs/trial-netlist.rst``
-   signoff-1  08edf08  sign-off, FAIL      +0.589    0       +0.060     236       0           0.388       ``runs/signoff-first.rst``
-   signoff-3  336cdfa  sign-off, FAIL      +1.431    0       +0.108     2,735     0           0.343       ``runs/signoff-first.rst``
-   =========  =======  ==================  ========  ======  =========  ========  ==========  ==========  ==========================
+   =========  =======  ==================  ========  =====  =========  ========  ==========  ==========  ===========================
+   Run        Commit   Stage reached       WNS (ns)  TNS    Hold (ns)  Overflow  DRC         Area (mm2)  Record
+   =========  =======  ==================  ========  =====  =========  ========  ==========  ==========  ===========================
+   trial-1    90b09de  trial global route  +0.004    0      not timed  3,274     not routed  0.377       ``runs/trial-netlist.rst``
+   signoff-1  08edf08  sign-off, FAIL      +0.589    0      +0.060     236       0           0.388       ``runs/signoff-first.rst``
+   signoff-3  336cdfa  sign-off, FAIL      +1.431    0      +0.108     2,735     0           0.343       ``runs/signoff-first.rst``
+   signoff-4  698d090  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-fourth.rst``
+   signoff-5  698d090  sign-off, FAIL      -0.152    0.439  +0.092     4,245     0           0.319       ``runs/slew-attempts.rst``
+   =========  =======  ==================  ========  =====  =========  ========  ==========  ==========  ===========================

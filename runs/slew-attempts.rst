@@ -1,0 +1,38 @@
+Slew repair attempts after signoff-4
+====================================
+
+Signoff-4 left 14 pins over the 0.75 ns slew limit at ss_100C_1v60, all on long nets to the end macros' outer faces.
+Two changes to the repair were tried on the same RTL and floorplan, and both were worse, so the flow stays as it was for signoff-4.
+
+Run signoff-5: a 30% slew margin and a 10% load margin in every repair stage
+-----------------------------------------------------------------------------
+
+The layout was rebuilt from commit 698d090 with ``SLEW_MARGIN = 30`` and ``CAP_MARGIN = 10`` added to the flow settings, and the sign-off command run whole on it; it gave SIGNOFF FAIL with 25 checks passed.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+           fail slew/func/ss_100C_1v60: 26 pins over; worst load_slew14396/A 2.157 ns (at most 0.75), load_slew14395/X 1.554 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew14395/X 378 fF (at most 353.4)
+   FAIL  slack        44 of 45 items passed
+           fail setup/shift/ss_100C_1v60: -0.15233 ns (at least 0), scan_en to ANTENNA_74/DIODE; 3 of 21059 endpoints miss
+
+The extra buffering before routing lengthened the routes instead of shortening them: the routed setup slack at the slow corner fell from +0.965 to -0.963 ns before the ECO, and one repair buffer ended up driving 378 fF.
+
+Second attempt: the ECO alone, with a 20% slew margin and wires of at most 500 um
+---------------------------------------------------------------------------------
+
+The ECO added 812 cells and routed 1,904 nets again, and its own count of slew violations rose from 4 to 24, so no sign-off run was made on it.
+
+.. table:: Slew attempts
+
+   ====================  =========  ===============  ==============
+   Attempt               Pins over  Worst slew (ns)  Setup, ss (ns)
+   ====================  =========  ===============  ==============
+   signoff-4             14         0.874            +0.903
+   signoff-5             26         2.157            -0.152 (shift)
+   ECO margin and wires  24 (ECO)   not run          +0.063 (ECO)
+   ====================  =========  ===============  ==============
+
+The miss stays in ``signoff/pending`` with the signoff-4 figure.
+The next step is to place the write registers of each end macro in the strip beside its outer face, so that those nets stay short, instead of buffering long ones.
