@@ -24,8 +24,8 @@ step() {
   fi
 }
 
-# function: the bench on the RTL, and mutants
-step function signoff run signoff/sanaga_oam.toml --only lock,design,bench,mutants --out build/ci/function
+# function: the bench on the RTL, coverage and mutants
+step function signoff run signoff/sanaga_oam.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # the layout at full size through detailed routing, the ECO and the GDS
 step flow make final THREADS="$threads"
