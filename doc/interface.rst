@@ -243,7 +243,7 @@ Waits and rates
 
 An access is answered in at most 32 ``hclk`` cycles, whatever the state of ``fwd_ready`` and ``egr_tready``.
 No received PSC or RPS message is dropped while each lane receives at most eight messages in any 80 cycles.
-No frame record is dropped while each lane receives at most one frame in two cycles on average over any 32 cycles.
+No frame record is dropped while each lane receives at most one frame in two cycles on average over any 32 cycles and software does not access that lane's bank; each software access takes one of the lane's lookup cycles.
 
 Resets
 ------
