@@ -40,7 +40,7 @@ step equivalence make equivalence-final THREADS="$threads"
 step floorplan make floorplan-check final-utilization THREADS="$threads"
 
 # macros, supplies, routing, antennas, constraints and slack of the final layout; misses fail unless listed
-step layout signoff run signoff/sanaga_oam.toml --only lock,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc --out build/ci/layout
+step layout signoff run signoff/sanaga_oam.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc --out build/ci/layout
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
