@@ -64,18 +64,18 @@ First review of the plan
    * - R10
      - low
      - One count for wait-to-restore and hold-off lost the remaining WTR time after a short glitch
-     - Hold-off is fixed at zero and the word keeps one WTR count
-     - Engine model and bench run of the glitch case
+     - Hold-off is fixed at zero and the word keeps one WTR count; a glitch shorter than the LOC time changes nothing, and one that declares LOC restarts WTR from ``WTR_TIME``, as a new signal fail does in PSC
+     - Bench run ``test=wtr``: both glitches, with the WTR count read back
    * - R11
      - high
      - PSC and RPS messages could not be addressed on egress
      - ``egr_tuser`` carries a direction bit and the group index
-     - Bench checks of ``egr_tuser`` after a LOC, a forced switch and a refresh
+     - Bench run ``test=messages``: ``egr_tuser`` after a LOC, a forced switch on an idle group and a refresh
    * - R12
      - low
      - A cell ceiling of 170,000 is twice the estimate
      - Kept as a ceiling; the design is held near 85,000 by ``NUM_LANES``
-     - Trial synthesis count in ``runs/``
+     - Trial synthesis count in ``runs/trial-netlist.rst``: 18,516 cells with ``NUM_LANES`` at 8, about 22% of the estimate, so the count is held by nothing but the function
 
 Second review of the plan
 -------------------------
