@@ -2,7 +2,8 @@ Slew repair attempts after signoff-4
 ====================================
 
 Signoff-4 left 14 pins over the 0.75 ns slew limit at ss_100C_1v60, all on long nets to the end macros' outer faces.
-Two changes to the repair were tried on the same RTL and floorplan, and both were worse, so the flow stays as it was for signoff-4.
+Three changes were tried on the same RTL, and none was better, so the flow stays as it was for signoff-4.
+The worst nets run from buffers below SW0 round the macro into the 40 um strip above it, where port 0 of SW0 faces the core edge.
 
 Run signoff-5: a 30% slew margin and a 10% load margin in every repair stage
 -----------------------------------------------------------------------------
@@ -34,5 +35,19 @@ The ECO added 812 cells and routed 1,904 nets again, and its own count of slew v
    ECO margin and wires  24 (ECO)   not run          +0.063 (ECO)
    ====================  =========  ===============  ==============
 
-The miss stays in ``signoff/pending`` with the signoff-4 figure.
-The next step is to place the write registers of each end macro in the strip beside its outer face, so that those nets stay short, instead of buffering long ones.
+Third attempt: switchover tables turned back, port 0 facing the band
+----------------------------------------------------------------------
+
+SW0 and SW1 were turned so that their write ports face band 2, as the plan first had them, and their read ports face the core edge, where the 40 um strips now hold rows for the capture registers.
+The layout was built in its own folder and checked with ``signoff run --only lock,parasitics,electrical,slack,clocks,macros``:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 14 pins over; worst load_slew13431/A 0.9012 ns (at most 0.75), antbuf13653/A 0.879 ns (at most 0.75)
+   PASS  slack        45 of 45 items passed
+
+The count stayed at 14 and the worst pin grew to 0.901 ns, so the tables keep the signoff-4 orientation.
+
+The miss stays in ``signoff/pending`` with the signoff-4 figure, as a target that three attempts have missed.
+The next step is a placement region that holds each end macro's write registers in the strip beside its outer face, so that those nets stay short, instead of buffering long ones.
