@@ -75,7 +75,7 @@ First review of the plan
      - low
      - A cell ceiling of 170,000 is twice the estimate
      - Kept as a ceiling; the design is held near 85,000 by ``NUM_LANES``
-     - Trial synthesis count in ``runs/trial-netlist.rst``: 18,516 cells with ``NUM_LANES`` at 8, about 22% of the estimate, so the count is held by nothing but the function
+     - Trial synthesis count in the run record of the trial netlist: 18,516 cells with ``NUM_LANES`` at 8, about 22% of the estimate, so the count is held by nothing but the function
 
 Second review of the plan
 -------------------------

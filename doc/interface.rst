@@ -3,7 +3,7 @@ Sanaga-OAM interface
 
 This guide gives everything that you can see at the ports and registers of ``sanaga_oam``.
 It is written so that you can verify the block from it alone.
-How the block is built is in the specification (``doc/specification.rst``).
+How the block is built is in the Sanaga-OAM specification.
 
 Ports
 -----

@@ -4,7 +4,7 @@ Sanaga-OAM specification
 Sanaga-OAM is the MPLS-TP OAM and protection engine of the packet-transport switch.
 It watches continuity on 4,096 paths in eight lanes of 512 and runs linear (PSC) and ring (RPS) protection for 2,048 groups.
 It is one flat block, ``sanaga_oam``, in sky130hd with a 104 MHz core clock.
-The ports, the register map and every behaviour that you can see from outside are in the interface guide (``doc/interface.rst``).
+The ports, the register map and every behaviour that you can see from outside are in the Sanaga-OAM interface guide.
 This guide describes how the block is built.
 
 Overview
