@@ -16,4 +16,5 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    signoff-4  698d090  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-fourth.rst``
    signoff-5  698d090  sign-off, FAIL      -0.152    0.439  +0.092     4,245     0           0.319       ``runs/slew-attempts.rst``
    signoff-6  12637a6  sign-off, OPEN      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
+   signoff-7  1d78f43  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
    =========  =======  ==================  ========  =====  =========  ========  ==========  ==========  ===========================

@@ -31,3 +31,10 @@ The own scripts all passed: the scan shift through 16 chains, the four-state res
    Synthesized cells             16,301
    Wire length                   2.38 m
    ============================  =============================
+
+Run signoff-7
+-------------
+
+The same layout was run again with ``--record`` at commit 1d78f43, after the reference-model fix for random seed 3.
+It passed the same 28 checks with the same figures and wrote ``runs/signoff.csv``.
+Its record check failed on the pending row of the record itself (``nothing fails under the pending row sanaga_oam:record: remove the row``), and the row was removed.
