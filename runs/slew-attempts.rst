@@ -2,7 +2,7 @@ Slew repair attempts after signoff-4
 ====================================
 
 Signoff-4 left 14 pins over the 0.75 ns slew limit at ss_100C_1v60, all on long nets to the end macros' outer faces.
-Three changes were tried on the same RTL, and none was better, so the flow stays as it was for signoff-4.
+Four changes were tried on the same RTL, and none was better, so the flow stays as it was for signoff-4.
 The worst nets run from buffers below SW0 round the macro into the 40 um strip above it, where port 0 of SW0 faces the core edge.
 
 Run signoff-5: a 30% slew margin and a 10% load margin in every repair stage
@@ -49,5 +49,20 @@ The layout was built in its own folder and checked with ``signoff run --only loc
 
 The count stayed at 14 and the worst pin grew to 0.901 ns, so the tables keep the signoff-4 orientation.
 
-The miss stays in ``signoff/pending`` with the signoff-4 figure, as a target that three attempts have missed.
-The next step is a placement region that holds each end macro's write registers in the strip beside its outer face, so that those nets stay short, instead of buffering long ones.
+Fourth attempt: write registers fenced beside the outer faces
+-------------------------------------------------------------
+
+Each end macro whose write port faces a core-edge strip had its wrapper's write registers (22 to 54 of them) fenced into that strip, in place of the strip's soft blockage, so that the nets from those registers to the pins stay short.
+The nets from the engine and the lanes to the registers then ran the long way instead, and the routed layout was far worse before the ECO:
+
+.. code-block:: text
+
+   eco: routed slew violations 173, capacitance violations 25
+   eco: routed slow setup WNS  -2.205 TNS   -13.292   hold WNS   0.229 TNS     0.000
+   eco: eco slew violations 123, capacitance violations 4
+   eco: eco    slow setup WNS  -1.608 TNS    -7.175   hold WNS   0.252 TNS     0.000
+
+No sign-off run was made on it, and the fences were taken out again.
+
+The miss stays in ``signoff/pending`` with the signoff-4 figure, as a target that four attempts have missed.
+Its cause is the long way round SW0 from the engine to the switchover table's north face; a change that shortens that way, such as a wider gap beside SW0 for the wires, is the next thing to try.
