@@ -476,20 +476,20 @@ Twelve large and two small macros take 3.821 mm2.
    ========  ==========  ============================================================================================================
    margin    20 + 20     Die edge to core, core edge to column; ingress pins enter through column A's channels
    column A  683.1       Path banks PB0 to PB3
-   band 1    348.7       Parser at mid-height, lanes 0 to 3, bridge and registers at the north end
+   band 1    301.1       Parser at mid-height, lanes 0 to 3, bridge and registers at the north end
    column B  683.1       Path banks PB4 to PB7
-   band 2    481.6       Lanes 4 to 7, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
+   band 2    535.2       Lanes 4 to 7, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
    column C  683.1       Group tables GT0 to GT3
    margin    20 + 20     Forwarding and egress pins leave through column C's channels
    ========  ==========  ============================================================================================================
 
-The trial die is 2,920 by 2,085 um (1.4:1), with a core 20 um inside it.
-The columns stand 20 um inside the core, because the end macros have pins on their outer faces too.
-Four macros of 416.54 um in the 2,002.7 um between those gaps leave three channels of 112.2 um in each column.
-The 830.3 um left across the core for the two bands is split 42 to 58, so that band 2 holds a switchover table (455.3 um) with room beside it.
+The die is 2,926 by 2,090 um (1.4:1), with a core 20 um inside it.
+The columns stand 40 um inside the core, because the end macros have pins on their outer faces too, and the rows in a 40 um strip are tall enough for taps and the buffers that drive those pins.
+Four macros of 416.54 um in the 1,970 um between those gaps leave three channels of at least 100 um in each column, after each top edge is snapped to the routing grid.
+The 836.3 um left across the core for the two bands is split 36 to 64, so that band 2 holds a switchover table (455.3 um) with 80 um beside it for the wires that run round the table to its write port.
 Top edges sit 1.2 um above a multiple of the 6.9 um routing grid, which keeps the pins of each face reachable.
 
-A horizontal signal needs about 0.7 um of channel height after the layer adjustments, so a 112 um channel carries about 160 signals across a column.
+A horizontal signal needs about 0.7 um of channel height after the layer adjustments, so a 100 um channel carries about 140 signals across a column.
 The floorplan script counts the estimated crossings at each channel mouth against that capacity before routing, and the trial global route reports the overflow at each mouth.
 Soft placement blockages cover 200 um at each end of every channel, so that the placer leaves the mouths to the crossing signals, and 8 um halos keep cells off the macro edges.
 

@@ -34,7 +34,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macro_place.tcl
 export MACRO_HALO = 8
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
-export BAND1_SHARE = 0.42
+# Give band 2 64% of the width between the columns, so that the gaps beside the switchover tables carry the
+# write-port wires round SW0 and SW1; at 58% 14 of those pins stayed over the slew limit.
+export BAND1_SHARE = 0.36
 
 # Keep 40 um of core between each column's ends and the core edge, since the end macros' outer faces carry
 # pins as well. At 20 um the rows there were too short for taps, so repair could not buffer the write ports on
