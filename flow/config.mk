@@ -38,6 +38,10 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 # write-port wires round SW0 and SW1; at 58% 14 of those pins stayed over the slew limit.
 export BAND1_SHARE = 0.36
 
+# Leave 34 um between column B and each switchover table: inside the two 8 um halos that keeps 18 um of
+# row, enough for taps, where a 20 um gap left buffers of the repair on rows without a tap.
+export SWITCH_WEST_GAP = 34
+
 # Keep 40 um of core between each column's ends and the core edge, since the end macros' outer faces carry
 # pins as well. At 20 um the rows there were too short for taps, so repair could not buffer the write ports on
 # those faces. Cover 200 um of each channel end with a soft blockage, which cut the trial route's overflow by

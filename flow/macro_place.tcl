@@ -74,11 +74,12 @@ foreach column {A B C} {
 }
 
 # Put the switchover tables at the ends of band 2, port 1 (the read port, as for the other macros) facing
-# the band and the side pins facing the engine beside column C. The wider side gap is on the east, where
-# those pins are.
+# the band and the side pins facing the engine beside column C. The gap on the west is wide enough for rows
+# with taps inside the halos, since repair puts buffers there, and the rest of the room is on the east,
+# where those pins are.
 set band2_x0 [expr {[dict get $column_x B] + $wide_w}]
 set band2_x1 [dict get $column_x C]
-set switch_x [snap_x [expr {$band2_x0 + ($band2_x1 - $band2_x0 - $narrow_w) / 4}] $core_x0 $site_w]
+set switch_x [snap_x [expr {$band2_x0 + $::env(SWITCH_WEST_GAP)}] $core_x0 $site_w]
 set north_y [expr {[snap_top [expr {$core_y1 - $edge_gap}]] - $narrow_h}]
 set south_y [expr {round(($core_y0 + $edge_gap) * 200.0) / 200.0}]
 foreach inst [dict get $groups SW] orient {R180 MY} y [list $north_y $south_y] {
