@@ -486,7 +486,7 @@ Twelve large and two small macros take 3.821 mm2.
 The die is 2,926 by 2,090 um (1.4:1), with a core 20 um inside it.
 The columns stand 40 um inside the core, because the end macros have pins on their outer faces too, and the rows in a 40 um strip are tall enough for taps and the buffers that drive those pins.
 Four macros of 416.54 um in the 1,970 um between those gaps leave three channels of at least 100 um in each column, after each top edge is snapped to the routing grid.
-The 836.3 um left across the core for the two bands is split 36 to 64, so that band 2 holds a switchover table (455.3 um) with 80 um beside it for the wires that run round the table to its write port.
+The 836.3 um left across the core for the two bands is split 36 to 64, so that band 2 holds a switchover table (455.3 um) with 34 um on its west and 46 um on its east for the wires that run round the table to its write port; the west gap keeps rows tall enough for taps inside the halos.
 Top edges sit 1.2 um above a multiple of the 6.9 um routing grid, which keeps the pins of each face reachable.
 
 A horizontal signal needs about 0.7 um of channel height after the layer adjustments, so a 100 um channel carries about 140 signals across a column.
@@ -528,7 +528,7 @@ A later change to it needs a reason from a report, a review or a failing test, w
 
 The outline is fixed for both revisions at 2,926 by 2,090 um (6.115 mm2), with the core 20 um inside (2,886 by 2,050 um, 5.910 mm2) and 3.821 mm2 of macros.
 It is the smallest 1.4:1 outline at which the three columns keep channels of at least 100 um and the end macros 40 um from the core edge, where the rows are tall enough for taps.
-With the frozen RTL, utilization as defined above is 16.5% (run signoff-4).
+With the frozen RTL, utilization as defined above is 16.7% (run signoff-9).
 53% would give a 2,550 by 1,822 um die, which cannot hold a column of four macros with 100 um channels, so the 53% target is not met and stays listed.
 The final revision adds fault-management reception in the four reserved path-bank bits and a fault event, inside this outline and with the same pins and macro places, at no more than 58% utilization.
 

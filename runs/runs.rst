@@ -17,4 +17,6 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    signoff-5  698d090  sign-off, FAIL      -0.152    0.439  +0.092     4,245     0           0.319       ``runs/slew-attempts.rst``
    signoff-6  12637a6  sign-off, OPEN      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
    signoff-7  1d78f43  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
+   signoff-8  18c8b55  sign-off, FAIL      +0.538    0      +0.097     5,444     0           0.316       ``runs/signoff-eighth.rst``
+   signoff-9  a58d38a  sign-off, PASS      +0.900    0      +0.098     2,872     0           0.316       ``runs/signoff-eighth.rst``
    =========  =======  ==================  ========  =====  =========  ========  ==========  ==========  ===========================

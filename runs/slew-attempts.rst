@@ -66,3 +66,5 @@ No sign-off run was made on it, and the fences were taken out again.
 
 The miss stays in ``signoff/pending`` with the signoff-4 figure, as a target that four attempts have missed.
 Its cause is the long way round SW0 from the engine to the switchover table's north face; a change that shortens that way, such as a wider gap beside SW0 for the wires, is the next thing to try.
+
+The fifth change, a wider band 2 with room on both sides of each switchover table, cleared every slew miss (runs signoff-8 and signoff-9).
