@@ -56,11 +56,84 @@ export SANAGA_NETLIST := $(abspath $(SYNTH_NETLIST))
 include flow/config.mk
 include tools/tools.mk
 
+# Stage stamps
+# A stage is redone exactly when the digest of its inputs' content differs from the stamp of its last good
+# run, never because of file dates. Each stage reads the stamp and results of the one before, so a redone
+# stage redoes every later one.
+STAMP_DIR := $(BUILD_DIR)/stamps
+STAGE_STAMP := flow/stage_stamp.sh
+STAGE_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+define newline
+
+
+endef
+
+# Write a stage's manifest: $(1) stage, $(2) input files or folders, $(3) results, $(4) setting names.
+# Each setting is taken both as written and as expanded here.
+stage_manifest = $(shell mkdir -p $(STAMP_DIR))$(file >$(STAMP_DIR)/$(1).manifest,\
+	$(foreach path,$(sort $(abspath $(2))),input $(path)$(newline)) \
+	$(foreach path,$(3),output $(path)$(newline)) \
+	$(foreach name,$(sort $(4)),value $(name)=$(subst $(newline),\n,$($(name)))$(newline) \
+		value $(name).text=$(subst $(newline),\n,$(value $(name)))$(newline)))
+stage_check = STAGE_STAMP_DRY_RUN=$(STAGE_DRY_RUN) $(STAGE_STAMP) check $(STAMP_DIR)/$(1)
+stage_commit = $(if $(STAGE_DRY_RUN),true,$(STAGE_STAMP) commit $(STAMP_DIR)/$(1))
+
+# The stock flow's do- steps run one step each without its own date checks. One step at a time, since
+# the stock flow's step lists are not safe under -j.
+STAGE_MAKE = $(ORFS_MAKE) -j1
+
+# Digest every layout setting and every variable given on the command line, the build folder excepted.
+CONFIG_NAMES := $(shell sed -n 's/^[[:space:]]*\(export[[:space:]]\+\|override[[:space:]]\+\)*\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+!]*=.*/\2/p' flow/config.mk | sort -u)
+COMMAND_NAMES := $(filter-out BUILD_DIR,$(foreach name,$(.VARIABLES),$(if $(filter command,$(origin $(name))),$(name))))
+LAYOUT_SETTINGS = $(CONFIG_NAMES) $(COMMAND_NAMES) REV THREADS FLOW_THREADS FLOW_HOME PDK_ROOT PLATFORM PNR_EXE ORFS_MAKE \
+	DESIGN_TOP SRAM_MASTERS SRAM_LEFS SRAM_FLOW_LEFS SRAM_REPAIR_LIBS SLOW_STDCELL_LIB FAST_STDCELL_LIB DESIGN_SDC \
+	SANAGA_NETLIST FLOW_ROOT
+SYNTH_SETTINGS = REV DESIGN_TOP DESIGN_PARAMETERS NUM_LANES RTL_FILES FUNC_SDC SYNTH_EXE SYNTH_THREADS SYNTH_EFFORT \
+	SYNTH_DONT_USE SYNTH_RECIPE SLOW_STDCELL_LIB SRAM_LIBS TECH_LEF_FILE SIGNOFF_SDC_DIR $(filter SYNTH_%,$(COMMAND_NAMES))
+
+# Hooks by the stage that sources them, as the stock scripts name them
+HOOKS_synth := PRE_SYNTH_TCL POST_SYNTH_TCL
+HOOKS_floorplan := PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL FOOTPRINT FOOTPRINT_TCL IO_CONSTRAINTS FASTROUTE_TCL \
+	MACRO_PLACEMENT MACRO_PLACEMENT_TCL PRE_MACRO_PLACE_TCL POST_MACRO_PLACE_TCL \
+	TAPCELL_TCL PRE_TAPCELL_TCL POST_TAPCELL_TCL PDN_TCL PRE_PDN_TCL POST_PDN_TCL
+HOOKS_place := PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL \
+	PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL \
+	PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL FOOTPRINT_TCL IO_CONSTRAINTS
+HOOKS_cts := PRE_CTS_TCL POST_CTS_TCL
+HOOKS_grt := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
+HOOKS_route := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
+HOOKS_final := PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+STAGE_HOOK_NAMES := $(sort $(foreach stage,synth floorplan place cts grt route final,$(HOOKS_$(stage))))
+
+# Files named in settings: each stage reads its own hooks, and every stage reads every other file, hooks
+# that no stage above claims included.
+existing_files = $(filter-out $(patsubst %/.,%,$(wildcard $(addsuffix /.,$(1)))),$(wildcard $(1)))
+setting_files = $(call existing_files,$(foreach name,$(1),$($(name))))
+LAYOUT_INPUTS = $(call setting_files,$(filter-out $(STAGE_HOOK_NAMES),$(CONFIG_NAMES))) $(FLOW_SDC) \
+	$(SRAM_REPAIR_LIBS) $(SRAM_FLOW_LEFS) $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/$(PLATFORM) \
+	$(PNR_EXE)
+stage_inputs = $(LAYOUT_INPUTS) $(call setting_files,$(HOOKS_$(1)))
+
+.PHONY: FORCE
+FORCE:
+
 
 .PHONY: handoff
 .PHONY: synth floorplan place place-timing grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl
+.PHONY: synthesis
+synthesis: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): FORCE
+	$(call stage_manifest,synthesis,design.json $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl \
+		$(SLOW_STDCELL_LIB) $(SRAM_LIBS) $(TECH_LEF_FILE) $(shell command -v $(SYNTH_EXE)),$@,$(SYNTH_SETTINGS))
+	$(call stage_check,synthesis) || { test $$? -eq 1 && \
+		$(MAKE) --no-print-directory run-synthesis && \
+		$(call stage_commit,synthesis); }
+
+# Run synthesis without the stamp check
+.PHONY: run-synthesis
+run-synthesis:
 	$(SYNTH_RECIPE)
 
 # Prove the synthesized netlist equal to the RTL.
@@ -73,40 +146,49 @@ EQUIV_FINAL_DIR ?= $(BUILD_DIR)/equiv_final
 equivalence-final:
 	$(EQUIV_FINAL_RECIPE)
 
-$(VIEW_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_views.sh
-	mkdir -p $(VIEW_DIR)
-	flow/sram_views.sh $< $@
-
-$(abspath $(VIEW_DIR))/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_lef.sh
-	mkdir -p $(VIEW_DIR)
-	flow/sram_lef.sh $< $@
-
-views: $(SRAM_REPAIR_LIBS) $(SRAM_FLOW_LEFS)
+views:
+	$(call stage_manifest,views,flow/sram_views.sh flow/sram_lef.sh $(SRAM_KIT_LIBS) $(SRAM_LEFS),\
+		$(SRAM_REPAIR_LIBS) $(SRAM_FLOW_LEFS),SRAM_DIR SRAM_MASTERS VIEW_DIR)
+	$(call stage_check,views) || { test $$? -eq 1 && mkdir -p $(VIEW_DIR) && \
+		$(foreach master,$(SRAM_MASTERS),\
+			flow/sram_views.sh $(SRAM_DIR)/lib/$(master)_TT_1p8V_25C.lib $(VIEW_DIR)/$(master)_TT_1p8V_25C.lib && \
+			flow/sram_lef.sh $(SRAM_DIR)/lef/$(master).lef $(abspath $(VIEW_DIR))/$(master).lef && ) \
+		$(call stage_commit,views); }
 
 # The stock flow reads the constraints through a file of its own, which sources the committed one, so
-# that source lines inside count from the constraints folder wherever the flow copies it.
-$(FLOW_SDC): $(LAYOUT_SDC) $(FUNC_SDC) $(COMMON_SDC)
+# that source lines inside count from the constraints folder wherever the flow copies it. The stages
+# digest the committed files through it.
+$(FLOW_SDC): FORCE
 	mkdir -p $(dir $@)
-	echo "source $(abspath $(LAYOUT_SDC))" > $@
+	echo "source $(abspath $(LAYOUT_SDC))" | cmp -s - $@ || echo "source $(abspath $(LAYOUT_SDC))" > $@
 
-# Hand the netlist to the stock flow as if its own synthesis had made it. Marking its first synthesis
-# step done keeps it from running again, and a new netlist or new constraints start the layout anew.
+# Hand the netlist to the stock flow as if its own synthesis had made it, and mark its first synthesis
+# step done, so that a plain stock make does not start its own synthesis.
 synth: $(SYNTH_NETLIST) $(FLOW_SDC) views
-	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
-	$(ORFS_MAKE) $(abspath $(RESULTS))/clock_period.txt
-	if [ ! -e $(RESULTS)/1_1_yosys_canonicalize.rtlil ] || \
-	   [ -n "$$(find $(SYNTH_NETLIST) $(FLOW_SDC) $(RESULTS)/clock_period.txt -newer $(RESULTS)/1_1_yosys_canonicalize.rtlil)" ]; then \
-		touch $(RESULTS)/1_1_yosys_canonicalize.rtlil; \
-		cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v; \
-		cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc; \
-	fi
-	$(ORFS_MAKE) synth
+	$(call stage_manifest,synth,$(SYNTH_NETLIST) $(STAMP_DIR)/synthesis.stamp $(call stage_inputs,synth),\
+		$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,synth) || { test $$? -eq 1 && \
+		mkdir -p $(RESULTS) $(LOGS) $(REPORTS) && \
+		$(STAGE_MAKE) $(abspath $(RESULTS))/clock_period.txt && \
+		touch $(RESULTS)/1_1_yosys_canonicalize.rtlil && \
+		cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && \
+		cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc && \
+		$(STAGE_MAKE) do-1_synth && \
+		$(call stage_commit,synth); }
 
 floorplan: synth
-	$(ORFS_MAKE) floorplan
+	$(call stage_manifest,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(STAMP_DIR)/synth.stamp \
+		$(call stage_inputs,floorplan),$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,floorplan) || { test $$? -eq 1 && \
+		$(STAGE_MAKE) do-floorplan && \
+		$(call stage_commit,floorplan); }
 
 place: floorplan
-	$(ORFS_MAKE) place
+	$(call stage_manifest,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(STAMP_DIR)/floorplan.stamp \
+		$(call stage_inputs,place),$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,place) || { test $$? -eq 1 && \
+		$(STAGE_MAKE) do-place && \
+		$(call stage_commit,place); }
 
 # The trial route runs on the placed layout, before the clock tree.
 grt: place
@@ -137,8 +219,11 @@ power-sources:
 	SOURCES_LAYOUT=$(CHECK_LAYOUT) $(PNR_SCRIPT) scripts/power_sources.tcl
 
 # Sign-off reads layouts as DEF.
-$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
-	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+$(RESULTS)/3_place.def: FORCE
+	$(call stage_manifest,place-def,$(RESULTS)/3_place.odb flow/write_def.tcl $(PNR_EXE),$@,PNR_SCRIPT)
+	$(call stage_check,place-def) || { test $$? -eq 1 && \
+		LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl && \
+		$(call stage_commit,place-def); }
 
 picture: $(RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/3_place.png \
@@ -155,32 +240,56 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/sanaga_oam.toml -D build=$(BUILD_DIR) --early $< --out $(BUILD_DIR)/signoff_early
 
 cts: place
-	$(ORFS_MAKE) cts
+	$(call stage_manifest,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(STAMP_DIR)/place.stamp \
+		$(call stage_inputs,cts),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,cts) || { test $$? -eq 1 && \
+		$(STAGE_MAKE) do-cts && \
+		$(call stage_commit,cts); }
 
 # The global route after the clock tree, with the channel count, the opening report and antenna repair.
 route-grt: cts
-	$(ORFS_MAKE) grt
+	$(call stage_manifest,route-grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(STAMP_DIR)/cts.stamp \
+		$(call stage_inputs,grt),$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,route-grt) || { test $$? -eq 1 && \
+		$(STAGE_MAKE) do-5_1_grt && \
+		$(call stage_commit,route-grt); }
 
 route: route-grt
-	$(ORFS_MAKE) route
+	$(call stage_manifest,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(STAMP_DIR)/route-grt.stamp \
+		$(call stage_inputs,route),$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,route) || { test $$? -eq 1 && \
+		$(STAGE_MAKE) do-5_2_route && \
+		$(STAGE_MAKE) do-5_3_fillcell && \
+		$(STAGE_MAKE) do-5_route && \
+		$(STAGE_MAKE) do-5_route.sdc && \
+		$(call stage_commit,route); }
 
 # The ECO repairs, on extracted parasitics, what the routed layout still misses, and hands the layout to
 # the final report in place of the stock density fill, which this kit's flow leaves out.
 ECO_DB := $(RESULTS)/6_1_fill.odb
 eco: route
-	if [ ! -e $(ECO_DB) ] || [ -n "$$(find $(RESULTS)/5_route.odb flow/eco.tcl -newer $(ECO_DB))" ]; then \
-		$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; \
-		test -e $(ECO_DB) -a $(ECO_DB) -nt $(RESULTS)/5_route.odb; \
-	fi
+	$(call stage_manifest,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(STAMP_DIR)/route.stamp flow/eco.tcl \
+		$(call stage_inputs,eco),$(ECO_DB) $(RESULTS)/6_1_fill.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,eco) || { test $$? -eq 1 && \
+		rm -f $(ECO_DB) && \
+		$(STAGE_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+		test -e $(ECO_DB) && \
+		$(call stage_commit,eco); }
 
 # Final report, DEF, netlist and GDS, with the port shapes copied to the drawing layers.
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 final: eco
-	if [ ! -e $(FINAL_GDS) ] || [ -n "$$(find $(ECO_DB) flow/gds_pins.py -newer $(FINAL_GDS))" ]; then \
-		$(ORFS_MAKE) do-6_final.sdc do-6_report do-gds && \
-		GDS_FILE=$(FINAL_GDS) klayout -zz -r flow/gds_pins.py; \
-	fi
+	$(call stage_manifest,final,$(ECO_DB) $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(STAMP_DIR)/eco.stamp \
+		flow/gds_pins.py $(call stage_inputs,final),\
+		$(FINAL_GDS) $(FINAL_DEF) $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc,$(LAYOUT_SETTINGS))
+	$(call stage_check,final) || { test $$? -eq 1 && \
+		rm -f $(FINAL_GDS) && \
+		$(STAGE_MAKE) do-6_final.sdc && \
+		$(STAGE_MAKE) do-6_report && \
+		$(STAGE_MAKE) do-gds && \
+		GDS_FILE=$(FINAL_GDS) klayout -zz -r flow/gds_pins.py && \
+		$(call stage_commit,final); }
 
 gds: final
 
@@ -242,11 +351,11 @@ final-utilization:
 
 # Remove what the flow and the checks built, and keep the sign-off runs.
 flow-clean-all:
-	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR) $(CHECK_DIR) $(FLOW_SDC) $(EQUIV_DIR) $(EQUIV_FINAL_DIR)
+	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR) $(CHECK_DIR) $(FLOW_SDC) $(EQUIV_DIR) $(EQUIV_FINAL_DIR) $(STAMP_DIR)
 
 # Restart from one stage: make redo-STAGE, for instance redo-3_3_place_gp.
 redo-%:
 	$(ORFS_MAKE) do-$*
 
 flow-clean:
-	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR)
+	rm -rf $(ORFS_DIR) $(SYNTH_DIR) $(VIEW_DIR) $(STAMP_DIR)
