@@ -4,9 +4,30 @@ REV ?= base
 THREADS ?= 8
 BUILD_DIR := build/$(REV)
 
-.PHONY: all ci test bench clean signoff
+# utilization target of each revision
+ifeq ($(REV),base)
+export UTIL_RULE := floor
+export UTIL_TARGET := 53
+else
+export UTIL_RULE := ceiling
+export UTIL_TARGET := 58
+endif
+
+.PHONY: all ci test bench clean signoff sources
 
 all: place
+
+# The final revision is built from a copy of the base sources with the patches of eco/ applied.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ifeq ($(REV),final)
+SRC_DIR := $(BUILD_DIR)/src
+include $(SRC_DIR)/sources.mk
+$(SRC_DIR)/sources.mk: $(ECO_PATCHES) design.json scripts/eco_sources.sh $(shell find rtl tb model tests -type f)
+	scripts/eco_sources.sh $(SRC_DIR) $(ECO_PATCHES)
+sources: $(SRC_DIR)/sources.mk
+else
+sources:
+endif
 
 include flow/flow.mk
 include model/model.mk
@@ -35,7 +56,9 @@ signoff:
 		|| { echo "signoff: the sign-off command failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+		key=$${check#final-}; \
+		scripts/listed.sh $$key $(MAKE) --no-print-directory $$check \
+			|| { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	echo "signoff: report in $(SIGNOFF_OUT)/report.json"; \
 	exit $$status

@@ -16,7 +16,7 @@ step() {
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: step $name passed in $((SECONDS - start)) s"
-    grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^check:|^utilization:" "build/ci/$name.log" | head -n 60
+    grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^check:|^utilization:|^listed:" "build/ci/$name.log" | head -n 60
   else
     failed=$((failed + 1))
     echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
@@ -37,7 +37,8 @@ step early make early THREADS="$threads"
 step equivalence make equivalence-final THREADS="$threads"
 
 # floorplan and scan targets on the final layout
-step floorplan make floorplan-check final-utilization THREADS="$threads"
+step floorplan make floorplan-check THREADS="$threads"
+step utilization scripts/listed.sh utilization make final-utilization THREADS="$threads"
 
 # macros, supplies, routing, antennas, constraints and slack of the final layout; misses fail unless listed
 step layout signoff run signoff/sanaga_oam.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc --out build/ci/layout

@@ -16,8 +16,19 @@ if {[file extension $layout] eq ".def"} {
 } else {
     read_db $layout
 }
-set target [expr {[info exists ::env(UTIL_TARGET)] ? $::env(UTIL_TARGET) : 53.0}]
-set limit [expr {[info exists ::env(UTIL_MAX)] ? $::env(UTIL_MAX) : 58.0}]
+# The base revision's target is a floor, since a sparser layout costs die area; the final revision's is a ceiling.
+foreach name {UTIL_TARGET UTIL_RULE} {
+    if {![info exists ::env($name)]} {
+        puts "utilization: FAIL, $name is not set"
+        exit 1
+    }
+}
+set target $::env(UTIL_TARGET)
+set rule $::env(UTIL_RULE)
+if {$rule ni {floor ceiling}} {
+    puts "utilization: FAIL, UTIL_RULE is $rule, not floor or ceiling"
+    exit 1
+}
 set margin [expr {[info exists ::env(CORE_MARGIN)] ? $::env(CORE_MARGIN) : 20.0}]
 set aspect 1.4
 
@@ -69,8 +80,12 @@ puts [format "utilization: %.1f%% of the core less the macros (target %.0f%%); %
     $utilization $target $whole]
 puts [format "utilization: %.0f%% would give a die of %.0f x %.0f um" $target $width $height]
 
-if {$utilization > $limit} {
-    puts [format "utilization: FAIL, %.1f%% is over the limit of %.0f%%" $utilization $limit]
+if {$rule eq "floor" && $utilization < $target} {
+    puts [format "utilization: FAIL, %.1f%% is under the target of %.0f%%" $utilization $target]
     exit 1
 }
-puts [format "utilization: PASS, %.1f%% is within the limit of %.0f%%" $utilization $limit]
+if {$rule eq "ceiling" && $utilization > $target} {
+    puts [format "utilization: FAIL, %.1f%% is over the limit of %.0f%%" $utilization $target]
+    exit 1
+}
+puts [format "utilization: PASS, %.1f%% against the %s of %.0f%%" $utilization $rule $target]
