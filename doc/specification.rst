@@ -530,7 +530,179 @@ The outline is fixed for both revisions at 2,926 by 2,090 um (6.115 mm2), with t
 It is the smallest 1.4:1 outline at which the three columns keep channels of at least 100 um and the end macros 40 um from the core edge, where the rows are tall enough for taps.
 With the frozen RTL, utilization as defined above is 16.7% (run signoff-9).
 53% would give a 2,550 by 1,822 um die, which cannot hold a column of four macros with 100 um channels, so the 53% target is not met and stays listed.
-The final revision adds fault-management reception in the four reserved path-bank bits and a fault event, inside this outline and with the same pins and macro places, at no more than 58% utilization.
+The final revision adds fault-management reception in the four reserved path-bank bits, and reports the resulting signal fail through the defect event with no new event kind, inside this outline and with the same pins and macro places, at no more than 58% utilization.
+
+Fault-management reception (final revision)
+-------------------------------------------
+
+The final revision receives the MPLS-TP fault management messages, the Alarm Indication Signal (AIS) and the Lock Report (LKR), as MPLS Fault Management Operations, Administration, and Maintenance (OAM) (RFC 6427) defines them.
+It is built as a patch applied to a copy of the frozen base RTL, and everything in this section belongs to the final revision only.
+The base revision discards these messages as an unknown channel type, keeps path-bank bits 4:1 at 0, and never sends the reserved event kind.
+The message checks, the field layout, the rules and the bounds that a testbench checks are in the interface guide (fault management), and this section says how they are built.
+
+The lane keeps each path's fault condition in the four reserved path-bank bits, beside its LOC state, and folds both into one signal fail for the path.
+It reports a change of that signal fail as a defect event, in the same way as the base revision reports LOC.
+The event record, the group word, the switchover byte and the whole group engine are therefore unchanged, and the engine's pipeline model still holds.
+Event kind 6, kept free in the base for the final revision, stays unused, because signal fail travels in the defect event.
+A separate fault event would need a second signal-fail bit for each role in the group word, which has no free bit, and a second pending report for each path, for which the path bank has no bit either.
+
+Parser
+~~~~~~
+
+Fault messages arrive on channel type ``ACH_FAULT`` (0x0058).
+After the associated channel header comes the fault management header of MPLS Fault Management OAM, Section 4: a version nibble, a reserved nibble, the message type, the flags, the Refresh Timer and the Total TLV Length, followed by the TLVs.
+The first beat carries the first four bytes of that header in its payload word.
+The parser already registers bits 29:24 and 7:0 of the payload word for CC and PSC, and bits 7:0 now also carry the Refresh Timer.
+It registers bits 31:30, 23:16 and 9:8 as well, which completes the version, the message type and the two flags.
+The Total TLV Length is the first byte of the second beat, which the ingress register already holds in ``beat_version``, and a register keeps it for longer messages.
+The message must be exactly 9 plus Total TLV Length bytes, at most 264 bytes or 33 beats, so the beat counter grows from two bits to six.
+It stops at 63 instead of wrapping, so that a frame of 64 beats or more never matches a valid length and is discarded.
+The length check compares 8 times the beat count plus the byte count of the last ``ing_tkeep`` with 9 plus the register, and the TLVs themselves are not parsed.
+CC, PSC and RPS frames keep their fixed lengths.
+
+.. table:: Frame record of a fault message
+
+   =====  =====  ==========================================
+   Bits   Field  AIS or LKR
+   =====  =====  ==========================================
+   16:14  kind   ``FRAME_AIS`` (4) or ``FRAME_LKR`` (5)
+   13:5   entry  Path entry in the lane
+   4:3    data   0
+   2      data   1 for LKR, 0 for AIS
+   1      data   L flag of an AIS, 0 for LKR
+   0      data   R flag
+   =====  =====  ==========================================
+
+Bit 2 repeats the kind, so that the lane carries both messages under one access code and takes the message type from the payload registers.
+The record keeps its 17 bits, so the record's crossings of column B do not change (Budgets gives the signals that the revision adds there).
+The Refresh Timer stays out of the record, because the timeout uses one period for the whole block.
+
+Path fault state
+~~~~~~~~~~~~~~~~
+
+Bits 4:1 hold two condition flags, ``fault_sf`` (bit 4) and ``fault_ais`` (bit 3), and a two-bit age, ``fault_age`` (bits 2:1).
+``fault_sf`` is the term that enters the signal fail and ``fault_ais`` is the term that hides LOC from software, so the lane uses both without decoding.
+The Refresh Timer of each path (1 to 20 s) would need five bits beside the condition, so the age counts aging visits of one block-wide period, ``FAULT_PERIOD``, which software sets from the one Refresh Timer that every far end on the block must use.
+``fault_age`` is the number of aging visits since the last message that set or refreshed the condition, and it is cleared whenever the condition becomes None.
+
+In the lane the four bits join the defect fields (``path_defect_t``), so they are forwarded from an access up to four reads ahead and merged in the merge stage (R+4) like ``loc``.
+The merge stage applies the rules of the interface guide for a fault message, a CC frame, a sweep visit and a software write.
+The signal fail of a path is ``enable`` and (``fault_sf`` or (``loc`` and not (``ais_hold`` and ``fault_ais``))), where ``ais_hold`` is bit 8 of ``FAULT_PERIOD``.
+For a frame, a fault message or a sweep visit, the merge stage computes it from the word before and after the access and reports when it changes.
+A sweep visit that finds ``pending`` set reports the current signal fail, as the base reports ``loc``.
+A software write never reports, even when it changes the signal fail, and only sets ``pending``, as in the base, so the next sweep visit reports.
+Every access that reports sets ``pending`` to the inverse of ``event_room``, as the base does for its reports, and every other access except a write leaves it as it is.
+A fault message therefore changes ``pending`` exactly when it changes the signal fail.
+A sweep visit writes the entry when it declares LOC, ages or ends a condition, or reports, because declaring LOC no longer always changes the reported state.
+The lane masks bit 9 of its read data with ``fault_ais``, as the interface guide gives.
+
+Timeout
+~~~~~~~
+
+``oam_timebase`` divides the eighth tick of the 1 s interval (125,000 microsecond ticks) by ``FAULT_PERIOD`` bits 7:0 with a down-counter that reloads at each fault tick.
+A new period therefore takes effect after the next tick.
+The fault tick goes to the lanes beside ``eighth_count`` and through the same register stages.
+
+A lane that sees a fault tick arms, and the next sweep pass, which starts with the read of entry 0, is an aging pass.
+The sweep access carries the aging flag from its read cycle to the merge stage.
+Every entry is read once in a pass, so each tick ages each entry once, at most 2,048 cycles after the tick.
+An aging visit to an entry with a condition increments ``fault_age``, and a visit that finds it at 3 ends the condition.
+A message that sets or refreshes the condition clears the age, so the fourth aging visit after that message ends the condition.
+The next pass starts within 1,024 cycles of the tick's arrival at the lane, so the visits to one entry are P apart give or take 1,023 cycles.
+With the message read a few cycles after its last beat, the visit that ends the condition is read between 3P - 1,019 and 4P + 1,040 cycles after that beat, which is the bound of the interface guide.
+MPLS Fault Management OAM, Section 5, ends a condition after 3.5 refresh periods without a message.
+With a period equal to the refresh period, the end could come up to 1,019 cycles before 3P, so two lost refreshes could end a condition a few microseconds before the third message arrived, and the group would switch away and back.
+The period is therefore set to 7/6 of the refresh period or more, ``FAULT_PERIOD`` = 28/3 of the Refresh Timer rounded up (10 for 1 s, the reset value, and 187 for 20 s), which makes 3P at least 3.5 refresh periods.
+The end then falls from 3.5 to about 4.67 refresh periods after the last message, plus at most a third of a second from the rounding (3.75 to 5.0 s for 1 s), so it never comes before three refreshes in a row have been lost.
+Where the Refresh Timer is a multiple of 3 s, 3P is exactly 3.5 periods and the end can come up to 1,019 cycles before it, still long after the third lost refresh.
+Ticks of a finer period would narrow that interval but need a third bit of age, which the word does not have.
+
+Loss of continuity under AIS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whether AIS should suppress only the report of LOC to software or also the protection switch that LOC causes is left to the carrier's interoperability approval, so ``FAULT_PERIOD`` bit 8 (``ais_hold``, reset 0) selects it.
+With ``ais_hold`` at 0, AIS suppresses the reporting of LOC to software, not the signal fail that LOC raises.
+The sweep declares LOC on a path in AIS as on any other path, the group switches within the LOC bound, and only the path read hides the LOC while AIS is in force.
+When AIS ends while continuity is still lost, the group sees no change, because ``loc`` has held the signal fail throughout.
+This keeps the 50 ms switch for every loss of continuity, which the requirements keep for the final revision, and it follows MPLS Fault Management OAM, Section 2.1, where the purpose of AIS is to suppress alarms and only the L flag asks for recovery.
+With ``ais_hold`` at 1, AIS without the L flag also holds off protection, because ``loc`` leaves the signal fail while ``fault_ais`` is set, so the group is not switched by LOC while AIS is in force.
+The lane still declares LOC and still hides it from the path read.
+The bit is one term of the signal fail in each lane, registered in ``oam_regs`` and carried to the lanes beside the fault tick.
+A change of the bit is not reported by itself, because the merge stage compares the signal fail before and after an access with the same value of the bit, so the interface guide asks software to change it only while no path has AIS in force, or to rewrite the paths' entries after it.
+
+Signal fail into the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The defect event carries the path's signal fail in data bit 0, where the base carries ``loc``.
+The engine sets ``sf_work`` or ``sf_prot`` from the event's role, so LKR and AIS with the L flag rank as SF or SF-P in a linear group and as SF on their span in a ring group, exactly as LOC does.
+The signal fail falls when its last source ends: a CC frame clears ``loc``, an R flag or the timeout ends the condition, or software disables the path, which the next sweep visit reports.
+
+A fault message that raises the signal fail takes the same path to the forwarding-update port as a CC frame that clears LOC, so the switch follows the far end's message by well under a microsecond.
+LOC still bounds the switch at about 12 ms with the 3.3 ms interval when the message is late or lost.
+
+Budgets
+~~~~~~~
+
+The bank schedule does not change.
+The shortest fault message is two beats, so a lane still needs at most one lookup in two cycles, and fault records share the lookup queue and the odd read cycles with the other frames.
+The sweep keeps its even read cycles and visits every entry once in every 1,024 cycles whatever the ingress load.
+Aging writes use the sweep's own write cycle, so port 0 still takes at most one write in each cycle.
+
+A fault message pushes an event only when the signal fail changes, and a report that finds the event queue full waits in ``pending`` as in the base.
+In the worst case every path of every lane changes its signal fail in one sweep pass, for example when the conditions of all 4,096 paths end in the same aging pass.
+Each lane then drains at one event in ten cycles, so its 512 reports leave within about 5,120 cycles, plus one sweep pass for the last pending entry, about 6,200 cycles (60 us) in all.
+The engine still takes one event in every cycle, and its one-cycle evaluate-and-forward loop does not change.
+The received-message rate of the interface guide holds only while the lane's sweep has no reports to make, as it does in the base, where a burst of LOC declarations fills a queue in the same way.
+A burst of conditions ending in one aging pass is such a burst, so a PSC or RPS message that meets the full queue is dropped and counted, and the reports of fault messages wait in ``pending``.
+
+The merge stage gains four bits of forward multiplexer, the condition rules, the aging step, the ``ais_hold`` term and a comparison of two signal-fail terms.
+Its one-cycle loop runs from ``result1.defect`` through the current-word select, the rules, the signal-fail comparison, the report and ``pending`` back into ``result1.defect``, for two accesses to one entry in adjacent cycles.
+Put in that loop, the fault logic would add three or four gate levels, about 0.8 to 1.2 ns at the slow corner, against the +0.900 ns of setup slack that run signoff-9 left over both modes.
+The added logic must therefore leave the loop with no more than a 2:1 select: the outcomes of an access are computed one stage earlier, in the capture stage, for both values of the current word's fields that decide them (for example the condition that a message sets and the condition that it keeps), and the loop holds only the select between them.
+The loop's slack is reported from the synthesis and layout run of the final revision.
+
+.. table:: Added logic (estimate, ``NUM_LANES`` = 8)
+
+   ==============  ============================================================================  =====
+   Unit            Addition                                                                      Cells
+   ==============  ============================================================================  =====
+   Parser          12 payload flops, TLV length register, 6-bit beat counter, length checks      140
+   Lanes           Per lane: 4 defect bits through merge and three results, rules, aging flags   820
+   Time base       Fault-period divider                                                          40
+   Registers       ``FAULT_PERIOD`` (9 bits), two 32-bit counters, pulse registers and sums      300
+   Total                                                                                         1,300
+   ==============  ============================================================================  =====
+
+That is about 8.0% of the 16,283 cells of the base synthesis, the 8% that the requirements allow for.
+Utilization as defined above rises from 16.7% to about 18%, far under the 58% limit, inside the same outline and with the same pins and macro places.
+
+No port is added.
+The record's crossings of column B are unchanged, but ten signals are added there: the fault tick and ``ais_hold`` to lanes 4 to 7, and the fault and expiry count pulses of those four lanes back to the registers.
+Against about 140 signals for each 100 um channel they are few, and the floorplan script's count, the trial route and the global route of the final revision report them at each channel mouth.
+The fault messages have no exchange with the far end that the block must keep in order, since each message only sets, refreshes or ends a condition, so the revision adds no protocol model.
+
+.. list-table:: Changes by unit
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - ``oam_pkg``
+     - Frame data of AIS and LKR (bits 2:0 as above), and ``path_word_t.fault`` split into ``fault_sf``, ``fault_ais`` and ``fault_age``
+   * - ``oam_parser``
+     - ``ACH_FAULT`` in the header decode, the version, type, Refresh Timer and length checks, a six-bit beat counter that stops at 63, and the record data
+   * - ``oam_lane``
+     - Fault bits in ``path_defect_t`` and ``word_of``, one access code for fault records, the aging flag with the sweep access, the rules of the interface guide, the ``ais_hold`` term, a report on every change of signal fail except by a write, ``pending`` by the base rule, fault outcomes computed in the capture stage, bit 9 masked in ``sw_rdata``, and fault and expiry count pulses
+   * - ``oam_timebase``
+     - Fault tick from the 1 s eighth tick and ``FAULT_PERIOD``
+   * - ``oam_regs``
+     - ``FAULT_PERIOD`` (bits 8:0, reset 10), ``CNT_FAULTS`` and ``CNT_FAULT_EXPIRIES`` at 0x0014 to 0x001C, and the ``ID`` value
+   * - ``sanaga_oam``
+     - Fault tick and ``ais_hold`` to the lanes, ``FAULT_PERIOD`` bits 7:0 to the time base, and the lanes' count pulses to the registers
+   * - ``oam_group_engine``, ``oam_event_arb``, ``oam_update``
+     - None
+   * - Reference model and testbench
+     - The same rules, and the checks in the interface guide (fault management)
 
 Model checking
 --------------
