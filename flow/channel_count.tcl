@@ -4,9 +4,11 @@ source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] tie_padding.tcl]
 
 # Derate the tracks on the lower layers, where pins and rails take their share, here and not in the
-# floorplan, since the placer would read them too and spread the cells.
+# floorplan, since the placer would read them too and spread the cells. The met2 derate stands for the cells'
+# pin vias; at 0.35 it also cut the tracks beside the macro faces, inside the halos where no cell stands,
+# and that was where the last single tracks of overflow were.
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 

@@ -36,25 +36,51 @@ export MACRO_HALO = 8
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 # Give band 2 64% of the width between the columns, so that the gaps beside the switchover tables carry the
 # write-port wires round SW0 and SW1; at 58% 14 of those pins stayed over the slew limit.
-export BAND1_SHARE = 0.36
+export BAND1_SHARE ?= 0.36
 
 # Leave 34 um between column B and each switchover table: inside the two 8 um halos that keeps 18 um of
 # row, enough for taps, where a 20 um gap left buffers of the repair on rows without a tap.
-export SWITCH_WEST_GAP = 34
+export SWITCH_WEST_GAP ?= 34
+# Put the switchover tables in band 2 (SWITCH_BAND 1 puts them in band 1, an outline attempt that lost).
+export SWITCH_BAND ?= 2
+
+# Turn column B's side pins to band 1, where the placer puts the lanes of both path-bank columns, and widen
+# its middle channel by 41.4 um at the cost of the outer two. The middle channel carries all the traffic
+# between the bands at mid-height, where the parser, the registers and the engine sit; with the side pins
+# facing band 2 and 100.7 um channels throughout, the trial route overflowed by 4,483 tracks there.
+export COLUMN_B_FACES ?= west
+export B_MIDDLE_SHIFT ?= 20.7
+
+# Keep the placer 60 um off each column's side face that carries pins (beyond the halo), where the write
+# ports' address and control run along the face to every macro of the column.
+export FACE_STRIP ?= 60
+
+# Columns whose west edge is put on the 6.9 um routing grid, and soft blockages beside the channel mouths on
+# the band side: both were tried against the last overflow and left out.
+export COLUMN_GRID_X ?=
+export MOUTH_APRON ?= 0
+
+# Narrowest channel: column B's outer channels of 80 um carry 155 routed tracks at most, without overflow.
+export MIN_CHANNEL ?= 75
+
+# Fence the lanes and the software side west of column B by connectivity (off: it split the lanes).
+export WEST_FENCE ?= 0
 
 # Keep 40 um of core between each column's ends and the core edge, since the end macros' outer faces carry
 # pins as well. At 20 um the rows there were too short for taps, so repair could not buffer the write ports on
-# those faces. Cover 200 um of each channel end with a soft blockage, which cut the trial route's overflow by
-# 43% against 40 um.
+# those faces. Cover each channel end to end with soft blockages: cells left inside the channels joined both
+# bands through them and overflowed their mouths.
 export MACRO_EDGE_GAP = 40
-export MOUTH_DEPTH = 200
+export MOUTH_DEPTH ?= 342
 
 # taps and power grid
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# Spread the cells at 35%: at 60% the registers, the arbiter and the engine packed round mid-height and
+# loaded column B's middle channel from both sides.
+export PLACE_DENSITY ?= 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pins.tcl
@@ -80,7 +106,10 @@ export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/channel_count.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Route without ranking nets by slack: the timing-driven order left single tracks of overflow at the corners
+# of column B's middle channel, and the slack after the global route has margin.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion \
+	-critical_nets_percentage 0
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

@@ -38,8 +38,19 @@ set column_x [dict create \
     A [snap_x $core_x0 $core_x0 $site_w] \
     B [snap_x [expr {$core_x0 + $wide_w + $band1}] $core_x0 $site_w] \
     C [snap_x [expr {$core_x1 - $wide_w}] $core_x0 $site_w]]
+
+# Put each column's west edge on the 6.9 um routing grid. The wide macros are 99 grid cells wide, so both
+# side faces then fall on cell boundaries, where a half-blocked cell left the vertical tracks beside the
+# faces one short of their load.
+if {$::env(COLUMN_GRID_X) ne ""} {
+    foreach column $::env(COLUMN_GRID_X) {
+        set x [dict get $column_x $column]
+        set grid_x [expr {$column eq "A" ? ceil($x / 6.9 - 1e-6) * 6.9 : floor($x / 6.9 + 1e-6) * 6.9}]
+        dict set column_x $column [expr {round($grid_x * 200.0) / 200.0}]
+    }
+}
 puts "floorplan: core [format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]] um, bands [format %.1f $band1] and [format %.1f $band2] um"
-if {$band2 < $narrow_w + 2 * $halo} {
+if {$::env(SWITCH_BAND) == 2 && $band2 < $narrow_w + 2 * $halo} {
     error "floorplan: band 2 of [format %.1f $band2] um cannot take a switchover table of [format %.1f $narrow_w] um"
 }
 
@@ -50,18 +61,25 @@ if {$band2 < $narrow_w + 2 * $halo} {
 # face the column's own logic: east for the path banks, west for the group tables.
 set upright [dict create A MY B MY C R0]
 set flipped [dict create A R180 B R180 C MX]
+if {$::env(COLUMN_B_FACES) eq "west"} {
+    dict set upright B R0
+    dict set flipped B MX
+}
 foreach column {A B C} {
     set macros [dict get $groups $column]
     set count [llength $macros]
     set pitch [expr {($core_y1 - $core_y0 - 2 * $edge_gap - $wide_h) / max($count - 1, 1)}]
     set channel [expr {$pitch - $wide_h}]
     puts "floorplan: column $column holds $count macros with channels of [format %.1f $channel] um"
-    if {$count > 1 && $channel < 100.0} {
-        error "floorplan: column $column channels of [format %.1f $channel] um are under 100 um"
+    if {$count > 1 && $channel < $::env(MIN_CHANNEL)} {
+        error "floorplan: column $column channels of [format %.1f $channel] um are under $::env(MIN_CHANNEL) um"
     }
     set row 0
     foreach inst $macros {
         set top [snap_top [expr {$core_y1 - $edge_gap - $row * $pitch}]]
+        if {$column eq "B" && $count == 4 && $row in {1 2}} {
+            set top [expr {$top + ($row == 1 ? 1 : -1) * $::env(B_MIDDLE_SHIFT)}]
+        }
         set orient [expr {$row == 0 ? [dict get $flipped $column] : [dict get $upright $column]}]
         set x [dict get $column_x $column]
         set y [expr {$top - $wide_h}]
@@ -80,6 +98,11 @@ foreach column {A B C} {
 set band2_x0 [expr {[dict get $column_x B] + $wide_w}]
 set band2_x1 [dict get $column_x C]
 set switch_x [snap_x [expr {$band2_x0 + $::env(SWITCH_WEST_GAP)}] $core_x0 $site_w]
+if {$::env(SWITCH_BAND) == 1} {
+    set band2_x0 [expr {[dict get $column_x A] + $wide_w}]
+    set band2_x1 [dict get $column_x B]
+    set switch_x [snap_x [expr {$band2_x1 - $::env(SWITCH_WEST_GAP) - $narrow_w}] $core_x0 $site_w]
+}
 set north_y [expr {[snap_top [expr {$core_y1 - $edge_gap}]] - $narrow_h}]
 set south_y [expr {round(($core_y0 + $edge_gap) * 200.0) / 200.0}]
 foreach inst [dict get $groups SW] orient {R180 MY} y [list $north_y $south_y] {
@@ -129,4 +152,102 @@ foreach channel [sanaga_channels] {
     block_area $block $dbu [expr {$x1 - $depth}] $y0 $x1 $y1 1
     incr soft 2
 }
+
+# Keep the placer off a strip along each column's side face that carries pins, where the write ports'
+# address and control run up and down to every macro of the column.
+set strip $::env(FACE_STRIP)
+if {$strip > 0} {
+    foreach column {A B C} {
+        lassign [sanaga_column_box $column] cx0 cy0 cx1 cy1
+        set pins_west [expr {[[lindex [dict get $groups $column] 1] getOrient] in {R0 MX}}]
+        if {$pins_west} {
+            block_area $block $dbu [expr {$cx0 - $halo - $strip}] $cy0 [expr {$cx0 - $halo}] $cy1 1
+        } else {
+            block_area $block $dbu [expr {$cx1 + $halo}] $cy0 [expr {$cx1 + $halo + $strip}] $cy1 1
+        }
+        incr soft
+    }
+}
+
+# Keep the placer a little way off each channel's mouths on the band side as well, where the wires leaving
+# the channel turn along the macro faces.
+set apron $::env(MOUTH_APRON)
+if {$apron > 0} {
+    foreach channel [sanaga_channels] {
+        lassign $channel column x0 y0 x1 y1
+        if {$column ne "A"} {
+            block_area $block $dbu [expr {$x0 - $halo - $apron}] [expr {$y0 - $halo}] [expr {$x0 - $halo}] [expr {$y1 + $halo}] 1
+        }
+        block_area $block $dbu [expr {$x1 + $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo + $apron}] [expr {$y1 + $halo}] 1
+        incr soft 2
+    }
+}
 puts "floorplan: $strips soft blockages along the core edges, $soft soft blockages in the gaps beside the switchover tables and at channel mouths"
+
+# Fence the lanes, the parser, the arbiter and the software side into the band between the path-bank
+# columns and the channels of those columns, so that only the arbiter's output, the software requests of
+# the group engine and its flags cross column B. The netlist is flat, so each unnamed gate joins the side
+# of the nearest named register, found by a search that starts from every register at once.
+proc side_of_name {name} {
+    if {[regexp {^(g_lane|u_parser|u_arb|u_regs|u_bridge|u_timebase|u_reset_sync)} $name]} { return west }
+    if {[regexp {^(u_engine|u_update)} $name]} { return east }
+    return ""
+}
+if {$::env(WEST_FENCE)} {
+    set side [dict create]
+    set frontier {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![$master isBlock]} continue
+        set label [side_of_name [$inst getName]]
+        if {$label eq ""} continue
+        dict set side [$inst getName] $label
+        lappend frontier $inst
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            set label [dict get $side [$inst getName]]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[llength [$net getITerms]] > 40} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    set name [$neighbour getName]
+                    if {[dict exists $side $name]} continue
+                    if {[[$neighbour getMaster] isBlock]} continue
+                    dict set side $name $label
+                    lappend next $neighbour
+                }
+            }
+        }
+        set frontier $next
+    }
+    lassign [sanaga_column_box A] a_x0 - a_x1
+    lassign [sanaga_column_box B] b_x0 - b_x1
+    set region [odb::dbRegion_create $block west_logic]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($a_x1 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+        [expr {round($b_x0 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+    foreach channel [sanaga_channels] {
+        lassign $channel column x0 y0 x1 y1
+        if {$column eq "C"} continue
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 + $halo) * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round(($y1 - $halo) * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region west_logic]
+    set members 0
+    set east 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $side $name]} continue
+        if {[dict get $side $name] ne "west" || [[$inst getMaster] isBlock]} {
+            incr east
+            continue
+        }
+        $group addInst $inst
+        incr members
+    }
+    puts "floorplan: $members cells fenced west of column B, $east left east"
+}

@@ -119,13 +119,61 @@ if {[$north getOrient] ni {MX R180}} { lappend bad "[$north getName] turns its r
 if {[$south getOrient] ni {R0 MY}} { lappend bad "[$south getName] turns its read port away from the band" }
 verdict macros [expr {![llength $bad]}] "[llength $macros] macros; [lrange $bad 0 3]"
 
+# The final revision keeps the base's outline, core and macro places. Read them from the base's DEF,
+# whose orientations are named N, S, FN and FS.
+if {[info exists ::env(CHECK_BASE_DEF)] && $::env(CHECK_BASE_DEF) ne ""} {
+    set base_def $::env(CHECK_BASE_DEF)
+    set moved {}
+    if {![file readable $base_def]} {
+        lappend moved "cannot read $base_def"
+    } else {
+        set text [read [open $base_def]]
+        set base_units [expr {[regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> units] ? $units : 0}]
+        regexp {DIEAREA \( ([-0-9]+) ([-0-9]+) \) \( ([-0-9]+) ([-0-9]+) \)} $text -> bx0 by0 bx1 by1
+        if {![info exists bx1] || $base_units == 0} {
+            lappend moved "no outline in $base_def"
+        } else {
+            set base_die [lmap value [list $bx0 $by0 $bx1 $by1] { expr {$value / double($base_units)} }]
+            foreach a $base_die b $die {
+                if {abs($a - $b) > 0.001} { lappend moved "die {$die} against {$base_die}" ; break }
+            }
+        }
+        set orients [dict create N R0 S R180 FN MY FS MX E R90 W R270 FE MYR90 FW MXR90]
+        set base_places [dict create]
+        foreach line [split $text "\n"] {
+            if {![string match "- *" [string trimleft $line]]} continue
+            set words [regexp -all -inline {\S+} $line]
+            set at [lsearch -exact $words "("]
+            if {$at < 0 || [llength $words] < $at + 5} continue
+            dict set base_places [lindex $words 1] [list [lindex $words 2] [lindex $words $at+1] [lindex $words $at+2] [lindex $words $at+4]]
+        }
+        foreach inst $macros {
+            set name [$inst getName]
+            if {![dict exists $base_places $name]} {
+                lappend moved "$name missing in the base"
+                continue
+            }
+            lassign [dict get $base_places $name] master x y orient
+            lassign [$inst getLocation] here_x here_y
+            set base_x [expr {round($x * $dbu / $base_units)}]
+            set base_y [expr {round($y * $dbu / $base_units)}]
+            set base_orient [expr {[dict exists $orients $orient] ? [dict get $orients $orient] : $orient}]
+            if {$master ne [[$inst getMaster] getName] || $here_x != $base_x || $here_y != $base_y || [$inst getOrient] ne $base_orient} {
+                lappend moved "$name at ($here_x, $here_y) [$inst getOrient], base ($base_x, $base_y) $base_orient"
+            }
+        }
+    }
+    verdict base [expr {![llength $moved]}] "outline and [llength $macros] macro places against [file tail $base_def]; [lrange $moved 0 2]"
+}
+
 # channels and keep-outs
+set min_channel $::env(MIN_CHANNEL)
 set narrow {}
 foreach channel [sanaga_channels] {
     lassign $channel column x0 y0 x1 y1
-    if {$y1 - $y0 < 100.0} { lappend narrow [format "%s %.1f um" $column [expr {$y1 - $y0}]] }
+    if {$y1 - $y0 < $min_channel} { lappend narrow [format "%s %.1f um" $column [expr {$y1 - $y0}]] }
 }
-verdict channels [expr {![llength $narrow]}] "[llength [sanaga_channels]] channels of at least 100 um; narrow: $narrow"
+verdict channels [expr {![llength $narrow]}] "[llength [sanaga_channels]] channels of at least $min_channel um; narrow: $narrow"
 
 set soft {}
 set hard {}
