@@ -52,8 +52,10 @@ export COLUMN_B_FACES ?= west
 export B_MIDDLE_SHIFT ?= 20.7
 
 # Keep the placer 60 um off each column's side face that carries pins (beyond the halo), where the write
-# ports' address and control run along the face to every macro of the column.
+# ports' address and control run along the face to every macro of the column. With column C's face alone,
+# the lanes of column B split across it and its corners overflowed by 3 tracks.
 export FACE_STRIP ?= 60
+export FACE_STRIP_COLUMNS ?= A B C
 
 # Columns whose west edge is put on the 6.9 um routing grid, and soft blockages beside the channel mouths on
 # the band side: both were tried against the last overflow and left out.
@@ -63,8 +65,10 @@ export MOUTH_APRON ?= 0
 # Narrowest channel: column B's outer channels of 80 um carry 155 routed tracks at most, without overflow.
 export MIN_CHANNEL ?= 75
 
-# Fence the lanes and the software side west of column B by connectivity (off: it split the lanes).
-export WEST_FENCE ?= 0
+# Modules fenced into a block of band 1 beside column B, and the block's size in um
+export FENCE_MODULES ?=
+export FENCE_WIDTH ?= 150
+export FENCE_HEIGHT ?= 1150
 
 # Keep 40 um of core between each column's ends and the core edge, since the end macros' outer faces carry
 # pins as well. At 20 um the rows there were too short for taps, so repair could not buffer the write ports on

@@ -157,7 +157,7 @@ foreach channel [sanaga_channels] {
 # address and control run up and down to every macro of the column.
 set strip $::env(FACE_STRIP)
 if {$strip > 0} {
-    foreach column {A B C} {
+    foreach column $::env(FACE_STRIP_COLUMNS) {
         lassign [sanaga_column_box $column] cx0 cy0 cx1 cy1
         set pins_west [expr {[[lindex [dict get $groups $column] 1] getOrient] in {R0 MX}}]
         if {$pins_west} {
@@ -184,30 +184,24 @@ if {$apron > 0} {
 }
 puts "floorplan: $strips soft blockages along the core edges, $soft soft blockages in the gaps beside the switchover tables and at channel mouths"
 
-# Fence the lanes, the parser, the arbiter and the software side into the band between the path-bank
-# columns and the channels of those columns, so that only the arbiter's output, the software requests of
-# the group engine and its flags cross column B. The netlist is flat, so each unnamed gate joins the side
+# Fence the modules that sit between the lanes and the engine (FENCE_MODULES) into a block of band 1 beside
+# column B, so that the lanes of both path-bank columns gather west of it and only the arbiter's output and
+# the engine's software requests cross column B. The netlist is flat, so each unnamed gate joins the module
 # of the nearest named register, found by a search that starts from every register at once.
-proc side_of_name {name} {
-    if {[regexp {^(g_lane|u_parser|u_arb|u_regs|u_bridge|u_timebase|u_reset_sync)} $name]} { return west }
-    if {[regexp {^(u_engine|u_update)} $name]} { return east }
-    return ""
-}
-if {$::env(WEST_FENCE)} {
-    set side [dict create]
+if {[llength $::env(FENCE_MODULES)]} {
+    set module_of [dict create]
     set frontier {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isSequential] && ![$master isBlock]} continue
-        set label [side_of_name [$inst getName]]
-        if {$label eq ""} continue
-        dict set side [$inst getName] $label
+        if {![$master isSequential] || [$master isBlock]} continue
+        if {![regexp {^(g_lane\\?\[[0-9]+\\?\]|u_[a-z_]+)} [$inst getName] -> module]} continue
+        dict set module_of [$inst getName] $module
         lappend frontier $inst
     }
     while {[llength $frontier]} {
         set next {}
         foreach inst $frontier {
-            set label [dict get $side [$inst getName]]
+            set module [dict get $module_of [$inst getName]]
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -215,39 +209,30 @@ if {$::env(WEST_FENCE)} {
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
                     set name [$neighbour getName]
-                    if {[dict exists $side $name]} continue
-                    if {[[$neighbour getMaster] isBlock]} continue
-                    dict set side $name $label
+                    if {[dict exists $module_of $name] || [[$neighbour getMaster] isBlock]} continue
+                    dict set module_of $name $module
                     lappend next $neighbour
                 }
             }
         }
         set frontier $next
     }
-    lassign [sanaga_column_box A] a_x0 - a_x1
-    lassign [sanaga_column_box B] b_x0 - b_x1
-    set region [odb::dbRegion_create $block west_logic]
+    lassign [sanaga_column_box B] b_x0
+    set fence_x1 [expr {$b_x0 - $halo}]
+    set fence_x0 [expr {$fence_x1 - $::env(FENCE_WIDTH)}]
+    set fence_y0 [expr {($core_y0 + $core_y1 - $::env(FENCE_HEIGHT)) / 2}]
+    set fence_y1 [expr {$fence_y0 + $::env(FENCE_HEIGHT)}]
+    set region [odb::dbRegion_create $block middle_logic]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($a_x1 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-        [expr {round($b_x0 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-    foreach channel [sanaga_channels] {
-        lassign $channel column x0 y0 x1 y1
-        if {$column eq "C"} continue
-        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 + $halo) * $dbu)}] \
-            [expr {round($x1 * $dbu)}] [expr {round(($y1 - $halo) * $dbu)}]
-    }
-    set group [odb::dbGroup_create $region west_logic]
+    odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+        [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+    set group [odb::dbGroup_create $region middle_logic]
     set members 0
-    set east 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $side $name]} continue
-        if {[dict get $side $name] ne "west" || [[$inst getMaster] isBlock]} {
-            incr east
-            continue
-        }
-        $group addInst $inst
+    dict for {name module} $module_of {
+        if {$module ni $::env(FENCE_MODULES)} continue
+        $group addInst [$block findInst $name]
         incr members
     }
-    puts "floorplan: $members cells fenced west of column B, $east left east"
+    puts [format "floorplan: %d cells of {%s} fenced in {%.0f %.0f %.0f %.0f}" $members $::env(FENCE_MODULES) \
+        $fence_x0 $fence_y0 $fence_x1 $fence_y1]
 }
