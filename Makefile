@@ -13,7 +13,7 @@ export UTIL_RULE := ceiling
 export UTIL_TARGET := 58
 endif
 
-.PHONY: all ci test bench clean signoff sources
+.PHONY: all ci test bench clean signoff signoff-revision sources
 
 all: place
 
@@ -43,22 +43,42 @@ bench:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Rebuild the revision to GDS from a clean build folder, ECO included, run the sign-off command whole into
-# a folder of its own, then the project's own checks. Every check runs, and the target fails if any fails.
-SIGNOFF_STAMP := $(shell date +%Y%m%d-%H%M%S)
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(SIGNOFF_STAMP)
-OWN_CHECKS := scan-shift reset-x port-skew final-utilization
+# The final revision keeps the base's pins and macro places: its layout copies the pin shapes of the base's
+# routed layout, and the floorplan check compares its macros with the base's.
+BASE_DIR := build/base
+BASE_FINAL_DEF := $(BASE_DIR)/orfs/results/sky130hd/sanaga_oam/base/6_final.def
+ifeq ($(REV),final)
+SIGNOFF_CONFIG := signoff/sanaga_oam_final.toml
+SIGNOFF_VARS := -D build=$(BUILD_DIR) -D base=$(BASE_DIR)
+export BASE_DEF := $(abspath $(BASE_FINAL_DEF))
+export CHECK_BASE_DEF := $(abspath $(BASE_FINAL_DEF))
+else
+SIGNOFF_CONFIG := signoff/sanaga_oam.toml
+SIGNOFF_VARS := -D rev=$(REV) -D build=$(BUILD_DIR)
+endif
+
+# Rebuild both revisions to GDS from clean build folders, ECO included, run the sign-off command whole on
+# each into a folder of its own, then the project's own checks. Every check runs, and the target fails if
+# any fails that signoff/pending does not list.
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/full
+OWN_CHECKS := scan-shift reset-x port-skew final-utilization floorplan-check
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revision REV=base || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REV=final || status=1; \
+	exit $$status
+
+signoff-revision: sources
 	$(MAKE) --no-print-directory flow-clean-all
 	$(MAKE) --no-print-directory final
 	status=0; \
-	signoff run signoff/sanaga_oam.toml -D rev=$(REV) -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) \
-		|| { echo "signoff: the sign-off command failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(SIGNOFF_OUT) \
+		|| { echo "signoff: the sign-off command failed on $(REV)"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
-		echo "signoff: $$check"; \
+		echo "signoff: $(REV) $$check"; \
 		key=$${check#final-}; \
-		scripts/listed.sh $$key $(MAKE) --no-print-directory $$check \
-			|| { echo "signoff: $$check FAILED"; status=1; }; \
+		scripts/listed.sh $$key $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(FINAL_ODB) \
+			|| { echo "signoff: $(REV) $$check FAILED"; status=1; }; \
 	done; \
-	echo "signoff: report in $(SIGNOFF_OUT)/report.json"; \
+	echo "signoff: report of $(REV) in $(SIGNOFF_OUT)/report.json"; \
 	exit $$status

@@ -111,7 +111,7 @@ existing_files = $(filter-out $(patsubst %/.,%,$(wildcard $(addsuffix /.,$(1))))
 setting_files = $(call existing_files,$(foreach name,$(1),$($(name))))
 LAYOUT_INPUTS = $(call setting_files,$(filter-out $(STAGE_HOOK_NAMES),$(CONFIG_NAMES))) $(FLOW_SDC) \
 	$(SRAM_REPAIR_LIBS) $(SRAM_FLOW_LEFS) $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/$(PLATFORM) \
-	$(PNR_EXE)
+	$(PNR_EXE) $(BASE_DEF)
 stage_inputs = $(LAYOUT_INPUTS) $(call setting_files,$(HOOKS_$(1)))
 
 .PHONY: FORCE
@@ -301,8 +301,9 @@ RC_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sk
 RC_RULES_tt_025C_1v80 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 handoff: final
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(HANDOFF_DIR)/
+	test -r $(SIGNOFF_OUT)/report.json || { echo "handoff: no sign-off run in $(SIGNOFF_OUT); run make signoff first"; exit 1; }
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/timing $(HANDOFF_DIR)/ir
+	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_CORNERS); do \
 		VIEW_DB=$(FINAL_ODB) VIEW_CORNER=$$corner VIEW_STDCELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
 		VIEW_SRAM_LIBS="$(SRAM_KIT_LIBS)" VIEW_SDC=$(abspath $(FUNC_SDC)) \
@@ -311,7 +312,19 @@ handoff: final
 		VIEW_LEF=$$(test $$corner = tt_025C_1v80 && echo $(HANDOFF_DIR)/sanaga_oam.lef) \
 		$(PNR_SCRIPT) flow/views.tcl || exit 1; \
 	done
-	ls -l $(HANDOFF_DIR)
+	for mode in func shift; do \
+		cp $(SIGNOFF_OUT)/timing/$$mode/ss_100C_1v60/effective.sdc $(HANDOFF_DIR)/sanaga_oam.$$mode.sdc || exit 1; \
+		for corner in $(HANDOFF_CORNERS); do \
+			for check in setup hold; do \
+				cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF_DIR)/timing/$${mode}_$${corner}_$$check.rpt || exit 1; \
+			done; \
+		done; \
+	done
+	for rail in VDD VSS; do \
+		cp $(SIGNOFF_OUT)/ir/$$rail.log $(SIGNOFF_OUT)/ir/$$rail.voltage.csv $(HANDOFF_DIR)/ir/ || exit 1; \
+	done
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_DIR)/signoff_report.json
+	find $(HANDOFF_DIR) -type f | sort
 
 # The project's own checks of the final layout
 CHECK_DIR := $(BUILD_DIR)/checks

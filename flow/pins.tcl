@@ -40,6 +40,41 @@ proc spread_over_channels {names column edge halo} {
     }
 }
 
+# The final revision takes every pin shape of the base's routed layout as it stands, and fixes it.
+if {[info exists ::env(BASE_DEF)] && $::env(BASE_DEF) ne ""} {
+    set base_def $::env(BASE_DEF)
+    if {![file readable $base_def]} { error "pins: cannot read $base_def" }
+    set text [read [open $base_def]]
+    regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> base_units
+    set dbu [$block getDbUnitsPerMicron]
+    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set copied 0
+    foreach entry [split $section ";"] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]} continue
+        if {[string match "*SPECIAL*" $entry]} continue
+        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]} {
+            error "pins: no shape for $name in $base_def"
+        }
+        if {![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $entry -> x y]} {
+            error "pins: $name is not placed upright in $base_def"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: the base has $name, which this netlist lacks" }
+        set scale [expr {double($dbu) / $base_units}]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+        $pin setPlacementStatus FIRM
+        incr copied
+    }
+    if {$copied != [llength $ports]} {
+        error "pins: $copied pins copied from $base_def for [llength $ports] ports"
+    }
+    puts "pins: $copied pins copied from $base_def"
+    return
+}
+
 # Bring frame ingress in through column A's channels on the west edge.
 spread_over_channels [ports_like $ports {ing_*}] A left $halo
 
