@@ -57,6 +57,10 @@ SIGNOFF_CONFIG := signoff/sanaga_oam.toml
 SIGNOFF_VARS := -D rev=$(REV) -D build=$(BUILD_DIR)
 endif
 
+# SIGNOFF_FLAGS passes options to the sign-off command, for instance --record after a change that moves the
+# recorded figures, or --release.
+SIGNOFF_FLAGS ?=
+
 # Rebuild both revisions to GDS from clean build folders, ECO included, run the sign-off command whole on
 # each into a folder of its own, then the project's own checks. Every check runs, and the target fails if
 # any fails that signoff/pending does not list.
@@ -72,7 +76,7 @@ signoff-revision: sources
 	$(MAKE) --no-print-directory flow-clean-all
 	$(MAKE) --no-print-directory final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 		|| { echo "signoff: the sign-off command failed on $(REV)"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $(REV) $$check"; \

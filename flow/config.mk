@@ -43,6 +43,7 @@ export BAND1_SHARE ?= 0.36
 export SWITCH_WEST_GAP ?= 34
 # Put the switchover tables in band 2 (SWITCH_BAND 1 puts them in band 1, an outline attempt that lost).
 export SWITCH_BAND ?= 2
+export SWITCH_EDGE_GAP ?= 40
 
 # Turn column B's side pins to band 1, where the placer puts the lanes of both path-bank columns, and widen
 # its middle channel by 41.4 um at the cost of the outer two. The middle channel carries all the traffic

@@ -103,8 +103,9 @@ if {$::env(SWITCH_BAND) == 1} {
     set band2_x1 [dict get $column_x B]
     set switch_x [snap_x [expr {$band2_x1 - $::env(SWITCH_WEST_GAP) - $narrow_w}] $core_x0 $site_w]
 }
-set north_y [expr {[snap_top [expr {$core_y1 - $edge_gap}]] - $narrow_h}]
-set south_y [expr {round(($core_y0 + $edge_gap) * 200.0) / 200.0}]
+set switch_gap $::env(SWITCH_EDGE_GAP)
+set north_y [expr {[snap_top [expr {$core_y1 - $switch_gap}]] - $narrow_h}]
+set south_y [expr {round(($core_y0 + $switch_gap) * 200.0) / 200.0}]
 foreach inst [dict get $groups SW] orient {R180 MY} y [list $north_y $south_y] {
     $inst setOrient $orient
     $inst setLocation [expr {round($switch_x * $dbu)}] [expr {round($y * $dbu)}]
