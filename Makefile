@@ -80,7 +80,7 @@ signoff-revision: sources
 		|| { echo "signoff: the sign-off command failed on $(REV)"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $(REV) $$check"; \
-		key=$${check#final-}; \
+		key=$${check#final-}$(if $(filter final,$(REV)),-final); \
 		scripts/listed.sh $$key $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(FINAL_ODB) \
 			|| { echo "signoff: $(REV) $$check FAILED"; status=1; }; \
 	done; \

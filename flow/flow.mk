@@ -237,7 +237,7 @@ final-picture: final
 	klayout -zz -r scripts/layout_picture.py
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/sanaga_oam.toml -D build=$(BUILD_DIR) --early $< --out $(BUILD_DIR)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $< --out $(BUILD_DIR)/signoff_early
 
 cts: place
 	$(call stage_manifest,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(STAMP_DIR)/place.stamp \

@@ -43,6 +43,17 @@ step utilization scripts/listed.sh utilization make final-utilization THREADS="$
 # macros, supplies, routing, antennas, constraints and slack of the final layout; misses fail unless listed
 step layout signoff run signoff/sanaga_oam.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc --out build/ci/layout
 
+# The final revision: its sources, bench, coverage and mutants, its layout from the base's pins and places
+# through detailed routing, and the same checks, with the frozen ports, pins and outline
+step sources-final make sources REV=final
+step function-final signoff run signoff/sanaga_oam_final.toml --only lock,design,bench,coverage,mutants --out build/ci/function-final
+step flow-final make final REV=final THREADS="$threads"
+step early-final make early REV=final THREADS="$threads"
+step equivalence-final make equivalence-final REV=final THREADS="$threads"
+step floorplan-final make floorplan-check REV=final THREADS="$threads"
+step utilization-final scripts/listed.sh utilization-final make final-utilization REV=final THREADS="$threads"
+step layout-final signoff run signoff/sanaga_oam_final.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc,frozen --out build/ci/layout-final
+
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
