@@ -19,13 +19,13 @@ First review of the plan
    * - R1
      - high
      - Rows of three macros with 20 um gaps needed about 150% of the vertical tracks in the gaps, because the macros block met1 to met4 and have pins on all edges
-     - Three columns of four macros, every north and south face opening into a channel of at least 100 um; crossings counted per opening before routing
+     - Three columns of four macros, every north and south face opening into a channel (100.7 um in columns A and C, and 80, 142 and 80 um in column B, from the measured loads); crossings counted per opening before routing
      - Per-opening crossing count in the floorplan log, then the trial global route with overflow per opening
    * - R2
      - high
      - 53% utilization beside 3.82 mm2 of macros needs 1.47 mm2 of cells in the first outline, against about 1.2 mm2 estimated
-     - The outline is fixed at RTL freeze as the smallest routable 1.4:1 outline nearest 53%; the figure is reported, never relaxed
-     - ``scripts/utilization.tcl`` on the trial placement and every routed layout, and the floorplan check in CI
+     - The outline is fixed at RTL freeze as the smallest routable 1.4:1 outline nearest 53%; the figure is reported, never relaxed. Outcome: the design synthesized to a fifth of the estimate, and of three outlines (2,926 by 2,090 um, and two of 2,869 by 2,049 um from the measured channel loads) only the first routes, so utilization stays at about 17% and the die-area goal of 4,646,000 um2 stays open in ``signoff/pending``
+     - ``scripts/utilization.tcl`` on the trial placement and every routed layout, which fails the base below 53%; the run record of the outline attempts
    * - R3
      - medium
      - SW0 and SW1 side by side sat where the engine had to go, so the group tables were 400 to 900 um from the evaluate stage
@@ -74,7 +74,7 @@ First review of the plan
    * - R12
      - low
      - A cell ceiling of 170,000 is twice the estimate
-     - Kept as a ceiling; the design is held near 85,000 by ``NUM_LANES``
+     - Kept as a ceiling. Trial synthesis corrected the first estimate of 85,000 cells to about 16,300, and the ceiling is now 35,000, twice the synthesized size
      - Trial synthesis count in the run record of the trial netlist: 18,516 cells with ``NUM_LANES`` at 8, about 22% of the estimate, so the count is held by nothing but the function
 
 Second review of the plan

@@ -476,24 +476,29 @@ Twelve large and two small macros take 3.821 mm2.
    ========  ==========  ============================================================================================================
    margin    20 + 20     Die edge to core, core edge to column; ingress pins enter through column A's channels
    column A  683.1       Path banks PB0 to PB3
-   band 1    301.1       Parser at mid-height, lanes 0 to 3, bridge and registers at the north end
+   band 1    301.1       Parser at mid-height, lanes 0 to 3, bridge at the north end
    column B  683.1       Path banks PB4 to PB7
-   band 2    535.2       Lanes 4 to 7, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
+   band 2    535.2       Lanes 4 to 7, registers, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
    column C  683.1       Group tables GT0 to GT3
    margin    20 + 20     Forwarding and egress pins leave through column C's channels
    ========  ==========  ============================================================================================================
 
 The die is 2,926 by 2,090 um (1.4:1), with a core 20 um inside it.
 The columns stand 40 um inside the core, because the end macros have pins on their outer faces too, and the rows in a 40 um strip are tall enough for taps and the buffers that drive those pins.
-Four macros of 416.54 um in the 1,970 um between those gaps leave three channels of at least 100 um in each column, after each top edge is snapped to the routing grid.
+Four macros of 416.54 um in the 1,970 um between those gaps leave 302 um for three channels in each column, after each top edge is snapped to the routing grid.
+Columns A and C split it evenly (100.7 um each).
+Column B carries all the traffic between the bands, most of it at mid-height where the parser, the registers and the engine meet, so its middle channel is 142.1 um and its outer two 80.0 um; the outer ones route at most 155 tracks without overflow.
 The 836.3 um left across the core for the two bands is split 36 to 64, so that band 2 holds a switchover table (455.3 um) with 34 um on its west and 46 um on its east for the wires that run round the table to its write port; the west gap keeps rows tall enough for taps inside the halos.
 Top edges sit 1.2 um above a multiple of the 6.9 um routing grid, which keeps the pins of each face reachable.
 
 A horizontal signal needs about 0.7 um of channel height after the layer adjustments, so a 100 um channel carries about 140 signals across a column.
 The floorplan script counts the estimated crossings at each channel mouth against that capacity before routing, and the trial global route reports the overflow at each mouth.
-Soft placement blockages cover 200 um at each end of every channel, so that the placer leaves the mouths to the crossing signals, and 8 um halos keep cells off the macro edges.
+Soft placement blockages cover every channel from end to end, so that no cell joins the bands through a channel, and 8 um halos keep cells off the macro edges.
+A further 60 um beside each column's pin face is kept free of cells for the write ports' address and control, which run along the face to every macro of the column.
+Cells are spread to a density of 35%.
+The channel widths, the blockages and the density were set from the congestion of the global route, as the run record of the global-route overflow describes.
 
-Path banks are placed mirrored (``MY``) so that port 0's side pins face their own band, and group tables unmirrored (``R0``) so that theirs face the engine.
+Column A's path banks are placed mirrored (``MY``) so that port 0's side pins face band 1, and column B's and the group tables unmirrored (``R0``), so that column B's face band 1 too and the group tables' face the engine.
 Every port 1 faces a channel, where its capture registers sit, because its read-data pins may drive only 27.6 fF.
 The northernmost macro of each column is therefore turned (``R180`` or ``MX``) and the others are upright, and the faces toward the core edge carry port 0.
 SW0 (``R180``) and SW1 (``MY``) are placed with port 1 facing band 2.
@@ -503,6 +508,7 @@ Pins
 
 Ingress pins are spread over column A's channels on the west edge, forwarding and egress pins over column C's channels on the east edge, and the AHB, clock, reset and scan pins over band 1 on the north edge.
 Each port has a buffer next to its pin.
+The final revision copies every pin shape of the base's routed layout.
 
 Power grid
 ~~~~~~~~~~
@@ -517,8 +523,9 @@ Utilization
 
 Utilization is the final standard-cell area (logic, buffers, clock tree and taps, without fill and decap) over the core area less the macros' footprints.
 The sign-off command's ``utilisation_pct`` counts the macros too, so ``scripts/utilization.tcl`` prints both.
-The trial netlist gives 18.3% on the trial die, against the target of 53%.
-53% would need a die of about 2,567 by 1,834 um, which cannot hold a column of four macros with channels of 100 um; this is recorded in the run record of the trial netlist.
+The base revision's target of 53% is a floor, since a sparser layout costs die area, and the final revision's 58% a ceiling.
+The base gives about 17% (the README gives the signed-off figure).
+53% would need a die of about 2,550 by 1,822 um, and two smaller outlines built from the measured channel loads did not route, as the run record of the outline attempts shows.
 
 Revisions and RTL freeze
 ------------------------
@@ -527,9 +534,10 @@ The base RTL is frozen at commit a0f8e98.
 A later change to it needs a reason from a report, a review or a failing test, written in its commit.
 
 The outline is fixed for both revisions at 2,926 by 2,090 um (6.115 mm2), with the core 20 um inside (2,886 by 2,050 um, 5.910 mm2) and 3.821 mm2 of macros.
-It is the smallest 1.4:1 outline at which the three columns keep channels of at least 100 um and the end macros 40 um from the core edge, where the rows are tall enough for taps.
+Two smaller outlines (2,869 by 2,049 um), one with every channel sized from its measured load and one with the switchover tables moved beside the lanes, overflowed the trial global route by 1,956 and 4,428 tracks, so this outline stays.
+Column C's channels, which carry the group tables' pins and the egress ports, and column B's middle channel, which carries the traffic between the bands, set its height, and band 2, which holds a switchover table, sets its width.
 With the frozen RTL, utilization as defined above is 16.7% (run signoff-9).
-53% would give a 2,550 by 1,822 um die, which cannot hold a column of four macros with 100 um channels, so the 53% target is not met and stays listed.
+53% would give a 2,550 by 1,822 um die, which cannot hold a column of four macros with the channels that the pins and the traffic need, so the 53% target and the die-area goal are not met and stay listed.
 The final revision adds fault-management reception in the four reserved path-bank bits, and reports the resulting signal fail through the defect event with no new event kind, inside this outline and with the same pins and macro places, at no more than 58% utilization.
 
 Fault-management reception (final revision)

@@ -1,0 +1,257 @@
+Sanaga-OAM integration guide
+============================
+
+Sanaga-OAM is the MPLS-TP OAM and protection engine of the packet-transport switch, delivered to you as one flat hard block, ``sanaga_oam``, for sky130hd.
+Its outline is 2,926 by 2,090 um, it holds 14 SRAM macros in three columns, its signals are routed on ``met1`` to ``met4``, and its power grid uses ``met4`` and ``met5``.
+The block comes in two revisions with the same outline, ports, pins and macro places.
+The base revision is built from the frozen RTL, and the final revision adds reception of the fault-management messages AIS and LKR.
+How the block behaves at its ports and registers is in the Sanaga-OAM interface guide, and how it is built is in the Sanaga-OAM specification.
+
+Hand-off views
+--------------
+
+``make signoff`` rebuilds and signs off both revisions, the base first, since the final revision takes its pins and macro places from the base's routed layout.
+Each revision is then handed off on its own:
+
+.. code-block:: text
+
+   make signoff
+   make handoff REV=base
+   make handoff REV=final
+
+``make handoff REV=REV`` puts the views of that revision into ``build/REV/handoff``, and fails if that revision has no sign-off run.
+The layout stages are stamped by the content of their inputs, so the hand-off after a sign-off run reuses the layout that was signed off.
+Only a revision whose sign-off run ended in SIGNOFF PASS is fit for your chip.
+In the names below, CORNER is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, MODE is ``func`` or ``shift``, and RAIL is ``VDD`` or ``VSS``.
+
+.. list-table:: Files in build/REV/handoff
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``6_final.gds``
+     - Layout of the block, SRAM macros included
+   * - ``6_final.v``
+     - Final netlist, with the scan chains stitched and the port buffers in place
+   * - ``6_final.def``
+     - Final layout as DEF
+   * - ``sanaga_oam.lef``
+     - Abstract LEF: outline, signal and supply pins, and obstructions on all layers up to ``met5`` over the whole outline
+   * - ``sanaga_oam_CORNER.lib``
+     - Liberty timing view of mode ``func`` at that corner
+   * - ``sanaga_oam_CORNER.spef``
+     - Parasitics of the routed block at that corner
+   * - ``sanaga_oam.MODE.sdc``
+     - Constraints of mode ``func`` and of mode ``shift`` as the sign-off run read them, in one file each
+   * - ``timing/MODE_CORNER_setup.rpt``, ``timing/MODE_CORNER_hold.rpt``
+     - Setup and hold reports of the sign-off run, for each mode at each corner
+   * - ``ir/RAIL.log``, ``ir/RAIL.voltage.csv``
+     - Static IR-drop report and node voltages of the sign-off run, for each rail
+   * - ``signoff_report.json``
+     - Verdict, figures and every check's items of the sign-off run
+
+The Liberty views already contain the block's own clock insertion delay in their arcs, and they were written without an input driving cell, so your driver is timed in your own session.
+
+Pins
+----
+
+Each port has a buffer next to its pin, the first register of each input sits near its pin, and each output is driven straight from a register.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 52 12 24
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - west
+     - ``ing_tvalid``, ``ing_tdata[63:0]``, ``ing_tkeep[7:0]``, ``ing_tlast``, ``ing_tuser[11:0]`` (86 pins)
+     - ``met3``
+     - spread over the channels of column A
+   * - east
+     - ``fwd_valid``, ``fwd_ready``, ``fwd_data[39:0]``, ``egr_tvalid``, ``egr_tready``, ``egr_tdata[63:0]``, ``egr_tkeep[7:0]``, ``egr_tlast``, ``egr_tuser[11:0]`` (129 pins)
+     - ``met3``
+     - spread over the channels of column C
+   * - north
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, the ``ahb_*`` ports, ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]`` (128 pins)
+     - ``met2``
+     - above band 1, between columns A and B
+   * - west and east
+     - ``VDD`` and ``VSS`` (see Power)
+     - ``met5``
+     - strap ends at the die edges
+
+The ingress budget below assumes that OAM extraction sits next to the west edge, and the forwarding-update link has the longer budget because the forwarding pipeline lies across the die.
+The abstract obstructs all routing layers over the block, so route no wire of yours across it.
+The final revision keeps the pin shapes and places of the base exactly, and its sign-off configuration holds it to them with the sign-off command's frozen check against the base's routed layout (ports, pins and outline).
+You can therefore lay out your chip once for both revisions.
+
+Clocks and constraints
+----------------------
+
+.. table:: Clocks
+
+   =========  =====================  ==================  ==================================
+   Clock      Mode ``func``          Mode ``shift``      Relation
+   =========  =====================  ==================  ==================================
+   ``clk``    9.615 ns (104 MHz)     40 ns (25 MHz)      asynchronous to ``hclk``
+   ``hclk``   20 ns (50 MHz)         40 ns (25 MHz)      asynchronous to ``clk``
+   =========  =====================  ==================  ==================================
+
+Both clocks carry an uncertainty of 0.3 ns for setup and 0.05 ns for hold in both modes.
+Cell and net delays are derated by 5% early and late for on-chip variation.
+The two clocks may come from unrelated sources, because only the block's synchronizers and its request handshake cross between them.
+
+Every port budget counts from the mean arrival of the block's clock at its own registers, not from the clock pin.
+An input delay is the part of the period that your logic and wiring take before the pin, and an output delay is the part that they take after it.
+
+.. list-table:: Port budgets in mode func
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - Ports
+     - Clock
+     - Max (ns)
+     - Min (ns)
+   * - ``ing_*`` (inputs)
+     - ``clk``
+     - 3.8
+     - 0.0
+   * - ``fwd_ready`` (input), ``fwd_valid`` and ``fwd_data`` (outputs)
+     - ``clk``
+     - 4.3
+     - 0.0
+   * - ``egr_tready`` (input), the other ``egr_*`` ports (outputs)
+     - ``clk``
+     - 3.8
+     - 0.0
+   * - ``ahb_*`` (inputs and outputs)
+     - ``hclk``
+     - 9.0
+     - 0.0
+
+The minimum delays of 0 ns mean that your paths into the block must not change an input before the clock edge at the block's registers, and that your capture registers must need no hold time beyond that edge.
+The resets, ``scan_en`` and the ports that a mode leaves idle get a bound of 9.6 ns inside the block instead of a budget (the scan ports in mode ``func``, the functional ports in mode ``shift``).
+``rst_n`` and ``hresetn`` have no hold check, because their assertion is asynchronous.
+The block uses at most 9.6 ns of the 20 ns ``hclk`` period after the ``hresetn`` pin, so your release of ``hresetn`` on an ``hclk`` edge must reach the pin within about 10 ns of that edge.
+
+The block was timed with these conditions at its boundary, and you must keep to them:
+
+- each input, the clock pins included, driven by ``sky130_fd_sc_hd__buf_4`` or a stronger driver
+- 20 fF of load on each output, or a larger load that you time in your own session with the Liberty views
+- a slew of at most 0.75 ns at each pin, which is the design's limit and the top of the views' tables
+
+Your clock tree ends at the ``clk`` and ``hclk`` pins, and the block's own tree adds its insertion delay behind them.
+Balance your port registers against the block's mean register arrival, which the Liberty views include and which the sign-off report gives for each clock, mode and corner (``clock_arrival`` figures).
+The jitter and the skew between your port registers and the block's must fit inside the uncertainty given above.
+In scan shift, both clocks run at 25 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core.
+It is asserted asynchronously and released through a synchronizer, so you can release it at any time.
+``hresetn`` resets the AHB bridge.
+It must be released synchronously to ``hclk``, as AHB defines it.
+
+.. table:: Reset lengths
+
+   ===========  ============================  ====================================================
+   Reset        Minimum length                What it clears
+   ===========  ============================  ====================================================
+   ``rst_n``    4 ``hclk`` cycles (80 ns)     core, tables (by the initialization pass), counters
+   ``hresetn``  4 ``hclk`` cycles (80 ns)     AHB bridge
+   ===========  ============================  ====================================================
+
+Keep both clocks running while either reset is asserted, because the minimum lengths cover the cycles of the synchronizers and the handshake.
+At power-up, assert both resets together for at least these lengths.
+
+After ``rst_n`` is released, an initialization pass writes each table word to zero in 1,024 ``clk`` cycles (about 9.8 us at 104 MHz).
+Until it ends, the bridge answers ERROR to all AHB accesses, and ingress frames are discarded and counted in ``CNT_DISCARDS``.
+Poll ``STATUS`` (or any register) until an access gets OKAY, then provision groups before their paths.
+During ``rst_n``, ``fwd_valid`` and ``egr_tvalid`` stay low.
+During ``hresetn``, the bridge holds ``ahb_hreadyout`` high and ignores the bus, and the first transfer after the release is accepted.
+A reset of one domain alone, and an access that a reset cuts short, behave as the interface guide describes under Resets.
+
+Power
+-----
+
+The block's supply pins are the ends of its horizontal ``met5`` straps at the west and east die edges (3.2 um wide, each net at a pitch of 40.8 um, with ``VDD`` and ``VSS`` alternating every 20.4 um).
+Inside the block, ``met4`` vertical straps and ``met1`` rails feed the cells, and the ``met5`` straps cross the macros and join their supply pins.
+Connect your grid to the strap ends on both edges, at the positions given by the abstract LEF and listed as ``power.sources`` in the block's sign-off configuration.
+
+The block's static IR drop is judged with only those strap ends as sources, against a limit of 3% per rail (54 mV at 1.8 V), with 8 mW assumed for each SRAM.
+For the measured figure, see the README's targets table for the signed-off run.
+The drop of the block adds to the drop of your grid at its strap ends, so your grid must keep its own share of the chip's budget and leave the block the figure that it measured.
+
+Test mode and scan
+------------------
+
+All flops of the block are scan flops, in 16 chains between ``scan_in[N]`` and ``scan_out[N]``.
+Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``hclk`` registers, so no chain mixes the two clocks.
+
+To shift, run both clocks at 25 MHz and assert ``test_mode`` and ``scan_en``.
+``test_mode`` takes the reset synchronizer out of the path, so ``rst_n`` reaches each register directly and must be held inactive while you shift.
+``scan_en`` also opens the clock gates, and it is timed as an input in mode ``shift``.
+``scan_in`` and ``scan_out`` carry a budget of 10.0 ns in that mode (minimum 0 ns), on ``clk`` for chains 0 to 14 and on ``hclk`` for chain 15.
+Hold the functional inputs still while you shift, and ignore the functional outputs.
+In functional use, hold ``scan_en`` and ``test_mode`` low.
+
+The chains are stitched by placement, so their order changes with each layout and differs between the revisions.
+Take it from the scan chain report of the revision's build, ``build/REV/orfs/reports/sky130hd/sanaga_oam/base/scan_chains.rpt`` (the last folder is the flow's variant name, which is ``base`` for both revisions).
+Each line gives a chain's number, clock, length and its first and last flop, and the order between them follows the final netlist from ``scan_in[N]``.
+``make scan-shift REV=REV`` shifts a pattern through all 16 chains of the final netlist with these lengths and compares what leaves each chain.
+
+SRAM timing
+-----------
+
+The kit gives its SRAMs a typical Liberty view only (1.8 V, 25 C).
+The constraints use that view at every corner and derate the SRAMs' own delays by 10% early and late.
+Every figure that rests on the SRAMs' timing is therefore an estimate, the setup and hold slack of the sign-off reports included.
+No port path passes through an SRAM, because the first and last registers sit at the pins, so the port arcs of the Liberty views do not rest on the SRAM view.
+
+The kit's view limits the SRAMs' address and mask pins to a slew of 0.04 ns, which no cell of the library can drive.
+As the sign-off configuration states, those pins (``addr0``, ``addr1`` and ``wmask0`` of each macro) are held to the design's 0.75 ns limit instead, and the layout was repaired against a copy of the view without the 0.04 ns limit.
+If your tools read the kit's SRAM view, expect these pins to be reported against 0.04 ns and waive them on the same grounds.
+
+Differences between the revisions
+---------------------------------
+
+Both revisions ship because the carrier's interoperability approval of AIS and LKR is still pending.
+Software tells them apart by ``ID``, and your chip needs no change to take either one.
+
+.. list-table:: Base and final revision
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Base
+     - Final
+   * - Function
+     - Continuity (BFD CC), PSC and RPS. Fault messages (channel type 0x0058) are discarded and counted.
+     - Adds AIS and LKR reception: per-path fault state with a timeout, LOC hidden from software under AIS, signal fail from LKR or AIS with the L flag
+   * - ``ID``
+     - 0x5A0A_0100
+     - 0x5A0A_0200
+   * - Registers 0x0014 to 0x001C
+     - answer ERROR
+     - ``FAULT_PERIOD``, ``CNT_FAULTS``, ``CNT_FAULT_EXPIRIES``
+   * - Path-entry bits 4:1
+     - read 0
+     - fault condition and age
+   * - Utilization target
+     - 53%
+     - at most 58% (18,179 synthesized cells against the base's 16,315)
+   * - Outline, ports, pins, macro places
+     - 2,926 by 2,090 um
+     - identical to the base
+   * - Constraints and budgets
+     - as above
+     - identical to the base
+
+In the final revision, software sets ``FAULT_PERIOD`` from the Refresh Timer that the far ends send, at 28/3 of it rounded up (its reset value of 10 suits a Refresh Timer of 1 s), and every far end on the block must use the same Refresh Timer.
+Bit 8 of ``FAULT_PERIOD`` chooses whether AIS also holds off the switch on loss of continuity; it resets to 0, and the carrier's approval decides its setting.
+Both are given in the interface guide under Fault management (final revision).
+The README's targets table gives the measured utilization, timing and IR drop of each revision's signed-off run.
