@@ -140,42 +140,42 @@ Each finding below was settled in both documents.
      - medium
      - With a 1 s Refresh Timer and a fault tick equal to the refresh period, the fourth aging visit can fall up to about 1,000 cycles before the refresh that follows two lost ones. The condition ends a few microseconds early, and the group switches away and back with two forwarding updates
      - ``FAULT_PERIOD`` is set to 28/3 of the Refresh Timer rounded up (reset 10), so 3P is at least 3.5 refresh periods. The bound is tightened to 3P - 1,019 to 4P + 1,040 cycles after the last beat
-     - Bench run ``+test=fault_refresh_gap``: two refreshes lost in a row, the last beat at each of 1,024 offsets of a sweep pass, with no expiry and no forwarding update; ``+test=fault_timeout`` for the bound
+     - Bench run ``+test=fault_timing``, part ``fault_refresh_gap``: two refreshes lost in a row, the last beat at each of 1,024 offsets of a sweep pass, with no expiry and no forwarding update; part ``fault_timeout`` of the same run for the bound
    * - F2
      - medium
      - One block-wide period cannot serve far ends with Refresh Timers of 1 s and 20 s. Set for 1 s, the 20 s far end's LKR ends between refreshes, and set for 20 s, a stale condition of the 1 s far end lasts 60 to 80 s
      - Documented limit: every far end on the block must use one Refresh Timer. No counter is added, and ``CNT_FAULT_EXPIRIES`` shows the ends
-     - Bench run ``+test=fault_timeout``: 20 s refreshes with ``FAULT_PERIOD`` 10 end once per gap
+     - Bench run ``+test=fault_timing``, part ``fault_timeout``: 20 s refreshes with ``FAULT_PERIOD`` 10 end once per gap
    * - F3
      - medium
      - On a path with LKR in force, an AIS with the L flag is not kept, because one condition is kept per path. When the LKR is cleared, the signal fail falls until the next AIS refresh, up to one refresh period, unless LOC holds it
      - Documented limit, with the gap stated in the interface guide
-     - Bench run ``+test=fault_lkr_switch``: LKR, AIS with L, then LKR with R on a path with interval code 7
+     - Bench run ``+test=fault_rules``, part ``fault_lkr_switch``: LKR, AIS with L, then LKR with R on a path with interval code 7
    * - F4
      - medium
      - Twenty conditions in each of the eight lanes ending in one aging pass keep every lane queue full for about 80 cycles, and a PSC message sent far below the stated rate is dropped. LOC bursts make the same hole in the base
      - The stated message rate holds only while the lane's sweep has no reports to make. A burst fills the queue, a PSC or RPS message is then dropped and counted, and fault reports wait in ``pending``
-     - Bench run ``+test=fault_burst``: 20 ends in each lane with one PSC message to each lane during the pass
+     - Bench run ``+test=fault_rules``, part ``fault_burst``: 20 ends in each lane with one PSC message to each lane during the pass
    * - F5
      - medium
      - Whether AIS suppresses only the report of LOC to software or also its switch could not be decided by a bench, because the base's report is the defect event and the text hid only bit 9
      - ``FAULT_PERIOD`` bit 8 (``ais_hold``, reset 0). At 0 AIS hides bit 9 only and LOC still switches, and at 1 AIS without L also keeps LOC out of the signal fail. The carrier's approval decides the default
-     - Bench runs ``+test=fault_ais_los`` (``ais_hold`` 0) and ``+test=fault_hold_off`` (``ais_hold`` 1), each with AIS before and during LOC
+     - Bench run ``+test=fault_rules``, parts ``fault_ais_los`` (``ais_hold`` 0) and ``fault_hold_off`` (``ais_hold`` 1), each with AIS before and during LOC
    * - F6
      - medium
      - With lane 0's event queue full, an AIS with L on an idle path sets ``pending`` by the base's report rule, while the text said that a fault message changes no other bit, so a bench expected 0
      - The rule is stated: an access that reports sets ``pending`` to 1 with the queue full and to 0 when the report enters it, and a message that does not change the signal fail leaves it
-     - Bench run ``+test=fault_pending``: path reads after messages with the queue full and with room, with ``pending`` set and clear before
+     - Bench run ``+test=fault_rules``, part ``fault_pending``: path reads after messages with the queue full and with room, with ``pending`` set and clear before
    * - F7
      - medium
      - The specification let the merge stage report a change made by a software write, and the interface guide said that a write only sets ``pending``, so the cycle of the update after disabling a path in fault was undefined
      - A path-entry write never reports. It sets ``pending``, and the next sweep visit reports
-     - Bench run ``+test=fault_write``: a path in fault disabled, with the forwarding update after the next sweep visit and none at the write
+     - Bench run ``+test=fault_rules``, part ``fault_write``: a path in fault disabled, with the forwarding update after the next sweep visit and none at the write
    * - F8
      - medium
      - ``fault_age`` had no value after a condition ended, and it was said to count ticks although it moves at the aging visit
      - ``fault_age`` is the number of aging visits since the last message that set or refreshed the condition, and it is cleared when the condition becomes None
-     - Bench run ``+test=fault_age``: reads after an R flag, after the timeout, and between a tick and the aging visit
+     - Bench run ``+test=fault_rules``, part ``fault_age``: reads after an R flag, after the timeout, and between a tick and the aging visit
    * - F9
      - medium
      - The merge stage's one-cycle loop through ``result1.defect`` gains the fault rules, the age, the signal fail before and after, the comparison, the report and ``pending``, three or four gate levels (0.8 to 1.2 ns at the slow corner) against +0.900 ns of slack, and no budget was shown
@@ -185,27 +185,27 @@ Each finding below was settled in both documents.
      - medium
      - A working path in LKR moved to another group leaves ``sf_work`` set in the old group. A group word rewritten while its working path is in LKR clears ``sf_work``, and the group returns to Normal on the locked path until the path entry is written
      - Documented procedure: after a group-word write or a move, rewrite the path entries of the group, and of the old group for a move, and each reports within 1,024 cycles
-     - Bench run ``+test=fault_group_move``: a group rewrite with its working path in LKR, then the path rewrite, with Protect within 1,024 cycles
+     - Bench run ``+test=fault_rules``, part ``fault_group_move``: a group rewrite with its working path in LKR, then the path rewrite, with Protect within 1,024 cycles
    * - F11
      - low to medium
      - "Beats after the release" was ambiguous for ``rst_n`` in the middle of a message, because the core leaves reset two ``clk`` edges after ``rst_n`` rises
      - The release is the core's own, at the second rising edge of ``clk`` after ``rst_n`` rises, and beats at those two edges are lost without a count
-     - Bench run ``+test=fault_reset_core``: the tail beat in each of the first four cycles after ``rst_n`` rises; ``+test=fault_reset_ahb`` for ``hresetn`` alone in the same places
+     - Bench run ``+test=fault_rules``, part ``fault_reset_core``: the tail beat in each of the first four cycles after ``rst_n`` rises; part ``fault_reset_ahb`` of the same run for ``hresetn`` alone in the same places
    * - F12
      - low
      - The 20-cycle bound from a fault message to the switch did not say that it holds without contention
      - The bound holds without contention and with room in the event queue
-     - Bench run ``+test=fault_lkr_switch``, measured with the engine otherwise idle
+     - Bench run ``+test=fault_rules``, part ``fault_lkr_switch``, measured with the engine otherwise idle
    * - F13
      - low
      - A valid message with more than 23 bytes of TLVs was discarded, because the beat counter stopped at four beats
      - A six-bit beat counter that stops at 63 takes every message of exactly 9 plus Total TLV Length bytes, up to 264 bytes
-     - Bench run ``+test=fault_length``: messages of 40 and 264 bytes taken, and a frame 512 bytes too long discarded
+     - Bench run ``+test=fault_rules``, part ``fault_length``: messages of 40 and 264 bytes taken, and a frame 512 bytes too long discarded
    * - F14
      - low
      - The specification said in one place that the final revision adds a fault event and in another that the event kind kept for it stays unused
      - Reworded: there is no new event kind, and signal fail travels in the defect event
-     - Bench run ``+test=fault_lkr_switch``: the states, updates and messages of the LOC cases
+     - Bench run ``+test=fault_rules``, part ``fault_lkr_switch``: the states, updates and messages of the LOC cases
    * - F15
      - low
      - The fault tick and the count pulses of lanes 4 to 7 cross column B, nine signals that the channel budget did not count (ten with ``ais_hold``)

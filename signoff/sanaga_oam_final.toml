@@ -260,8 +260,8 @@ sources.VSS = [
 
 [[allow]]
 what = "unread_input"
-names = ["ing_tdata[8]", "ing_tdata[9]", "ing_tdata[10]", "ing_tdata[11]", "ing_tdata[12]", "ing_tdata[13]", "ing_tdata[14]", "ing_tdata[15]", "ing_tdata[16]", "ing_tdata[17]", "ing_tdata[18]", "ing_tdata[19]", "ing_tdata[20]", "ing_tdata[21]", "ing_tdata[22]", "ing_tdata[23]", "ing_tdata[30]", "ing_tdata[31]", "ing_tdata[48]", "ing_tdata[49]", "ing_tdata[50]", "ing_tdata[51]", "ing_tdata[52]", "ing_tdata[53]", "ing_tdata[54]", "ing_tdata[55]"]
-reason = "Payload fields that the block does not act on: the reserved byte of the channel header (ignored on reception, RFC 4385), and the bits of the first payload word other than the BFD diagnostic code, the PSC and RPS request and the PSC Path field."
+names = ["ing_tdata[10]", "ing_tdata[11]", "ing_tdata[12]", "ing_tdata[13]", "ing_tdata[14]", "ing_tdata[15]", "ing_tdata[48]", "ing_tdata[49]", "ing_tdata[50]", "ing_tdata[51]", "ing_tdata[52]", "ing_tdata[53]", "ing_tdata[54]", "ing_tdata[55]"]
+reason = "Fields that the block does not act on: the reserved byte of the channel header (ignored on reception, RFC 4385), and bits 15:10 of the first payload word, which are the reserved flags of the fault management header and lie outside every field of the other messages."
 
 [[allow]]
 what = "unread_input"
