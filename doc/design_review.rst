@@ -179,8 +179,8 @@ Each finding below was settled in both documents.
    * - F9
      - medium
      - The merge stage's one-cycle loop through ``result1.defect`` gains the fault rules, the age, the signal fail before and after, the comparison, the report and ``pending``, three or four gate levels (0.8 to 1.2 ns at the slow corner) against +0.900 ns of slack, and no budget was shown
-     - The added logic leaves the loop with no more than a 2:1 select, with the outcomes computed a stage earlier, and the loop's slack is reported
-     - Final revision layout run: the path through ``result1.defect`` after synthesis and after routing
+     - The frame outcomes are computed a stage earlier for every value of the deciding bits, and the loop selects among them; the aging outcome still adds a 4:1 select, so the loop grew from 3.21 to 3.48 ns before layout
+     - Run final-1: setup slack +1.111 ns over both modes after routing, so the loop is not the worst path
    * - F10
      - medium
      - A working path in LKR moved to another group leaves ``sf_work`` set in the old group. A group word rewritten while its working path is in LKR clears ``sf_work``, and the group returns to Normal on the locked path until the path entry is written
@@ -210,4 +210,4 @@ Each finding below was settled in both documents.
      - low
      - The fault tick and the count pulses of lanes 4 to 7 cross column B, nine signals that the channel budget did not count (ten with ``ais_hold``)
      - The ten crossings are added to the channel budget in the specification
-     - Final revision layout run: the floorplan script's count and the global route's overflow at each channel mouth
+     - Run final-1: the global route leaves 48 tracks of overflow, 24 of them at the east mouth of column B's top channel, where SW0 narrows the way east; detailed routing ends with no violation, and the overflow is listed as a weakness of the final revision
