@@ -82,9 +82,10 @@ stage_commit = $(if $(STAGE_DRY_RUN),true,$(STAGE_STAMP) commit $(STAMP_DIR)/$(1
 # the stock flow's step lists are not safe under -j.
 STAGE_MAKE = $(ORFS_MAKE) -j1
 
-# Digest every layout setting and every variable given on the command line, the build folder excepted.
+# Digest every layout setting and every variable given on the command line, the build folder and the
+# sign-off command's options excepted.
 CONFIG_NAMES := $(shell sed -n 's/^[[:space:]]*\(export[[:space:]]\+\|override[[:space:]]\+\)*\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+!]*=.*/\2/p' flow/config.mk | sort -u)
-COMMAND_NAMES := $(filter-out BUILD_DIR,$(foreach name,$(.VARIABLES),$(if $(filter command,$(origin $(name))),$(name))))
+COMMAND_NAMES := $(filter-out BUILD_DIR SIGNOFF_FLAGS SIGNOFF_OUT,$(foreach name,$(.VARIABLES),$(if $(filter command,$(origin $(name))),$(name))))
 LAYOUT_SETTINGS = $(CONFIG_NAMES) $(COMMAND_NAMES) REV THREADS FLOW_THREADS FLOW_HOME PDK_ROOT PLATFORM PNR_EXE ORFS_MAKE \
 	DESIGN_TOP SRAM_MASTERS SRAM_LEFS SRAM_FLOW_LEFS SRAM_REPAIR_LIBS SLOW_STDCELL_LIB FAST_STDCELL_LIB DESIGN_SDC \
 	SANAGA_NETLIST FLOW_ROOT
