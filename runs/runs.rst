@@ -7,23 +7,25 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
 
-   ==========  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
-   Run         Commit   Stage reached       WNS (ns)  TNS    Hold (ns)  Overflow  DRC         Area (mm2)  Record
-   ==========  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
-   trial-1     90b09de  trial global route  +0.004    0      not timed  3,274     not routed  0.377       ``runs/trial-netlist.rst``
-   signoff-1   08edf08  sign-off, FAIL      +0.589    0      +0.060     236       0           0.388       ``runs/signoff-first.rst``
-   signoff-3   336cdfa  sign-off, FAIL      +1.431    0      +0.108     2,735     0           0.343       ``runs/signoff-first.rst``
-   signoff-4   698d090  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-fourth.rst``
-   signoff-5   698d090  sign-off, FAIL      -0.152    0.439  +0.092     4,245     0           0.319       ``runs/slew-attempts.rst``
-   signoff-6   12637a6  sign-off, OPEN      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
-   signoff-7   1d78f43  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
-   signoff-8   18c8b55  sign-off, FAIL      +0.538    0      +0.097     5,444     0           0.316       ``runs/signoff-eighth.rst``
-   signoff-9   a58d38a  sign-off, PASS      +0.900    0      +0.098     2,872     0           0.316       ``runs/signoff-eighth.rst``
-   outl-a      26d186e  trial global route  +0.270    0      not timed  1,956     not routed  0.337       ``runs/outline-attempts.rst``
-   outl-b      26d186e  trial global route  -0.017    0.033  not timed  4,428     not routed  0.342       ``runs/outline-attempts.rst``
-   overfl-1    26d186e  global route        not read  0      not read   19        not routed  not read    ``runs/overflow.rst``
-   overfl-4    8ab6400  GDS, ECO            +0.910    0      +0.093     0         0           0.323       ``runs/overflow.rst``
-   signoff-10  9ac187d  sign-off, OPEN      +0.892    0      +0.092     0         0           0.323       ``runs/signoff-tenth.rst``
-   final-1     322a557  sign-off, FAIL      +1.111    0      +0.061     48        0           0.342       ``runs/final-first.rst``
-   final-2     6dcb990  sign-off, OPEN      +1.111    0      +0.061     48        0           0.342       ``runs/final-first.rst``
-   ==========  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
+   =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
+   Run            Commit   Stage reached       WNS (ns)  TNS    Hold (ns)  Overflow  DRC         Area (mm2)  Record
+   =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
+   trial-1        90b09de  trial global route  +0.004    0      not timed  3,274     not routed  0.377       ``runs/trial-netlist.rst``
+   signoff-1      08edf08  sign-off, FAIL      +0.589    0      +0.060     236       0           0.388       ``runs/signoff-first.rst``
+   signoff-3      336cdfa  sign-off, FAIL      +1.431    0      +0.108     2,735     0           0.343       ``runs/signoff-first.rst``
+   signoff-4      698d090  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-fourth.rst``
+   signoff-5      698d090  sign-off, FAIL      -0.152    0.439  +0.092     4,245     0           0.319       ``runs/slew-attempts.rst``
+   signoff-6      12637a6  sign-off, OPEN      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
+   signoff-7      1d78f43  sign-off, FAIL      +1.174    0      +0.100     5,037     0           0.313       ``runs/signoff-sixth.rst``
+   signoff-8      18c8b55  sign-off, FAIL      +0.538    0      +0.097     5,444     0           0.316       ``runs/signoff-eighth.rst``
+   signoff-9      a58d38a  sign-off, PASS      +0.900    0      +0.098     2,872     0           0.316       ``runs/signoff-eighth.rst``
+   outl-a         26d186e  trial global route  +0.270    0      not timed  1,956     not routed  0.337       ``runs/outline-attempts.rst``
+   outl-b         26d186e  trial global route  -0.017    0.033  not timed  4,428     not routed  0.342       ``runs/outline-attempts.rst``
+   overfl-1       26d186e  global route        not read  0      not read   19        not routed  not read    ``runs/overflow.rst``
+   overfl-4       8ab6400  GDS, ECO            +0.910    0      +0.093     0         0           0.323       ``runs/overflow.rst``
+   signoff-10     9ac187d  sign-off, OPEN      +0.892    0      +0.092     0         0           0.323       ``runs/signoff-tenth.rst``
+   final-1        322a557  sign-off, FAIL      +1.111    0      +0.061     48        0           0.342       ``runs/final-first.rst``
+   final-2        6dcb990  sign-off, OPEN      +1.111    0      +0.061     48        0           0.342       ``runs/final-first.rst``
+   release-base   322a557  release, FAIL       +0.892    0      +0.092     0         0           0.323       ``runs/release.rst``
+   release-final  7ffec65  release, FAIL       +1.111    0      +0.061     48        0           0.342       ``runs/release.rst``
+   =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
