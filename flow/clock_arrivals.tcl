@@ -51,6 +51,59 @@ proc macro_clock_pins {} {
     return $pins
 }
 
+# Read a layout and one mode's constraints at the slow, typical and fast corners, with parasitics from
+# the folder spef_dir, and return the corners. The checks share that folder. It is extracted afresh
+# whenever its files come from another layout or other rules, because a check can be given any layout.
+proc read_corners {check layout sdc macro_libs spef_dir} {
+    set corners {slow typical fast}
+    set cell_libs [dict create slow $::env(SLOW_STDCELL_LIB) typical $::env(TYPICAL_STDCELL_LIB) fast $::env(FAST_STDCELL_LIB)]
+    set rules [dict create slow $::env(RCX_RULES_SLOW) typical $::env(RCX_RULES_TYPICAL) fast $::env(RCX_RULES_FAST)]
+    foreach input [concat $layout $sdc $macro_libs [dict values $cell_libs] [dict values $rules]] {
+        if {![file readable $input]} {
+            puts "$check: FAIL, cannot read $input"
+            exit 1
+        }
+    }
+
+    # libraries and layout
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [dict get $cell_libs $corner]
+        foreach lib $macro_libs { read_liberty -corner $corner $lib }
+    }
+    read_db $layout
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    # extraction, once per layout
+    file mkdir $spef_dir
+    set source [list [file normalize $layout] [file size $layout] [file mtime $layout] {*}[dict values $rules]]
+    set source_file [file join $spef_dir source.txt]
+    set cached ""
+    if {[file readable $source_file]} {
+        set channel [open $source_file]
+        set cached [string trim [read $channel]]
+        close $channel
+    }
+    set missing [lmap corner $corners { if {[file exists [file join $spef_dir $corner.spef]]} continue; set corner }]
+    if {$cached ne $source || [llength $missing]} {
+        file delete $source_file
+        foreach corner $corners {
+            puts "$check: extracting the $corner corner"
+            extract_parasitics -ext_model_file [dict get $rules $corner]
+            write_spef [file join $spef_dir $corner.spef]
+        }
+        set channel [open $source_file w]
+        puts $channel $source
+        close $channel
+    }
+    foreach corner $corners {
+        read_spef -corner $corner [file join $spef_dir $corner.spef]
+    }
+    return $corners
+}
+
 proc mean_of {values} {
     expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }

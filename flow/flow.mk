@@ -337,6 +337,11 @@ SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),model/sram/$(master).sv)
 TYPICAL_STDCELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 RCX_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
+# Libraries and extraction rules of the three corners, and the parasitics that the timing checks share
+CHECK_SPEF_DIR := $(CHECK_DIR)/spef
+CORNER_ENV = TYPICAL_STDCELL_LIB=$(TYPICAL_STDCELL_LIB) RCX_RULES_SLOW=$(RCX_RULES_SLOW) \
+	RCX_RULES_TYPICAL=$(RCX_RULES_TYPICAL) RCX_RULES_FAST=$(RCX_RULES_FAST)
+
 scan-shift:
 	mkdir -p $(CHECK_DIR)
 	THREADS=$(FLOW_THREADS) scripts/scan_shift.sh $(FINAL_NETLIST) $(REPORTS)/scan_chains.rpt $(CHECK_DIR)/scan_shift
@@ -353,8 +358,7 @@ port-skew:
 	status=0; \
 	for mode in func shift; do \
 		SKEW_LAYOUT=$(SKEW_LAYOUT) SKEW_MODE=$$mode SKEW_SDC=$(abspath constraints/sanaga_oam.$$mode.sdc) \
-		SKEW_SPEF_DIR=$(CHECK_DIR)/spef SKEW_MACRO_LIBS="$(SRAM_KIT_LIBS)" TYPICAL_STDCELL_LIB=$(TYPICAL_STDCELL_LIB) \
-		RCX_RULES_SLOW=$(RCX_RULES_SLOW) RCX_RULES_TYPICAL=$(RCX_RULES_TYPICAL) RCX_RULES_FAST=$(RCX_RULES_FAST) \
+		SKEW_SPEF_DIR=$(CHECK_SPEF_DIR) SKEW_MACRO_LIBS="$(SRAM_KIT_LIBS)" $(CORNER_ENV) \
 		$(PNR_SCRIPT) scripts/port_skew.tcl 2>&1 | tee $(CHECK_DIR)/port_skew_$$mode.log; \
 		test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \

@@ -2,43 +2,8 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow clock_arrivals.tcl]
 
-set layout $::env(SKEW_LAYOUT)
 set mode $::env(SKEW_MODE)
-set spef_dir $::env(SKEW_SPEF_DIR)
-foreach input [concat $layout $::env(SKEW_SDC) $::env(SKEW_MACRO_LIBS)] {
-    if {![file readable $input]} {
-        puts "port skew: FAIL, cannot read $input"
-        exit 1
-    }
-}
-
-# corners: library and extraction rules
-set corners {slow typical fast}
-set cell_libs [dict create slow $::env(SLOW_STDCELL_LIB) typical $::env(TYPICAL_STDCELL_LIB) fast $::env(FAST_STDCELL_LIB)]
-set rules [dict create slow $::env(RCX_RULES_SLOW) typical $::env(RCX_RULES_TYPICAL) fast $::env(RCX_RULES_FAST)]
-define_corners {*}$corners
-foreach corner $corners {
-    read_liberty -corner $corner [dict get $cell_libs $corner]
-    foreach lib $::env(SKEW_MACRO_LIBS) { read_liberty -corner $corner $lib }
-}
-read_db $layout
-set ::clock_tree_built 1
-read_sdc $::env(SKEW_SDC)
-set_propagated_clock [all_clocks]
-
-# Extract each corner once for every mode, and keep the files beside the results.
-file mkdir $spef_dir
-foreach corner $corners {
-    set spef [file join $spef_dir $corner.spef]
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $layout]} {
-        puts "port skew: extracting the $corner corner"
-        extract_parasitics -ext_model_file [dict get $rules $corner]
-        write_spef $spef
-    }
-}
-foreach corner $corners {
-    read_spef -corner $corner [file join $spef_dir $corner.spef]
-}
+set corners [read_corners "port skew" $::env(SKEW_LAYOUT) $::env(SKEW_SDC) $::env(SKEW_MACRO_LIBS) $::env(SKEW_SPEF_DIR)]
 
 # Find the registers that ports feed and those that feed ports, by their clock pins.
 set clock_ports {}
