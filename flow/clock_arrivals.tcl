@@ -23,10 +23,16 @@ proc is_macro_cell {cell} {
 }
 
 # Return the clock pins of the rising-edge registers of a clock, without macros and clock gates, which are
-# no sinks of the tree to the timer's mean arrival.
-proc register_clock_pins {clock} {
+# no sinks of the tree to the timer's mean arrival. Without a clock, return those of every flop in the
+# netlist, clocked or not.
+proc register_clock_pins {{clock ""}} {
+    if {$clock eq ""} {
+        set candidates [all_registers -edge_triggered -clock_pins]
+    } else {
+        set candidates [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    }
     set pins {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    foreach pin $candidates {
         set cell [$pin instance]
         if {[is_macro_cell $cell]} continue
         set gate 0
@@ -38,17 +44,36 @@ proc register_clock_pins {clock} {
     return $pins
 }
 
-# Return the clock pins of the macros.
+# Return the clock pins of the macros, as their Liberty marks them, whether a clock reaches them or not.
 proc macro_clock_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set cell [get_cells [$inst getName]]
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-            if {[sta::is_clock $pin]} { lappend pins $pin }
+            if {[get_property $pin is_clock]} { lappend pins $pin }
         }
     }
     return $pins
+}
+
+# Return the clock pins of the integrated clock gates.
+proc clock_gate_pins {} {
+    set pins {}
+    foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_clock]} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
+# Return the pins that a clock reaches.
+proc pins_of_clock {pins clock} {
+    lmap pin $pins {
+        if {$clock ni [lmap reaching [get_property $pin clocks] { get_name $reaching }]} continue
+        set pin
+    }
 }
 
 # Read a layout and one mode's constraints at the slow, typical and fast corners, with parasitics from

@@ -120,7 +120,7 @@ FORCE:
 
 
 .PHONY: handoff
-.PHONY: synth floorplan place place-timing grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
+.PHONY: synth floorplan place place-timing grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
 
 .PHONY: synthesis
 synthesis: $(SYNTH_NETLIST)
@@ -360,6 +360,26 @@ port-skew:
 		SKEW_LAYOUT=$(SKEW_LAYOUT) SKEW_MODE=$$mode SKEW_SDC=$(abspath constraints/sanaga_oam.$$mode.sdc) \
 		SKEW_SPEF_DIR=$(CHECK_SPEF_DIR) SKEW_MACRO_LIBS="$(SRAM_KIT_LIBS)" $(CORNER_ENV) \
 		$(PNR_SCRIPT) scripts/port_skew.tcl 2>&1 | tee $(CHECK_DIR)/port_skew_$$mode.log; \
+		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+# The specification's clock tree targets, judged at the slow corner (skew at every corner)
+CLOCK_MEAN_MAX_NS ?= 3.0
+CLOCK_SKEW_MAX_NS ?= 0.25
+CLOCK_SRAM_OFFSET_MAX_NS ?= 0.3
+
+# Insertion delay and skew of every clock over its sinks, in each mode at each corner.
+CLOCK_LAYOUT ?= $(FINAL_ODB)
+clock-tree-check:
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for mode in func shift; do \
+		CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MODE=$$mode CLOCK_SDC=$(abspath constraints/sanaga_oam.$$mode.sdc) \
+		CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR) CLOCK_MACRO_LIBS="$(SRAM_KIT_LIBS)" $(CORNER_ENV) \
+		CLOCK_MEAN_MAX_NS=$(CLOCK_MEAN_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
+		CLOCK_SRAM_OFFSET_MAX_NS=$(CLOCK_SRAM_OFFSET_MAX_NS) \
+		$(PNR_SCRIPT) scripts/clock_tree_check.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_$$mode.log; \
 		test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \
 	exit $$status
