@@ -65,7 +65,7 @@ SIGNOFF_FLAGS ?=
 # each into a folder of its own, then the project's own checks. Every check runs, and the target fails if
 # any fails that signoff/pending does not list.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/full
-OWN_CHECKS := scan-shift reset-x port-skew final-utilization floorplan-check
+OWN_CHECKS := scan-shift reset-x port-skew clock-tree-check final-utilization floorplan-check
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-revision REV=base || status=1; \

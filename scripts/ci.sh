@@ -16,7 +16,7 @@ step() {
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: step $name passed in $((SECONDS - start)) s"
-    grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^check:|^utilization:|^listed:" "build/ci/$name.log" | head -n 60
+    grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^check:|^utilization:|^clock tree: (PASS|FAIL)|^listed:" "build/ci/$name.log" | head -n 60
   else
     failed=$((failed + 1))
     echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
@@ -40,6 +40,9 @@ step equivalence make equivalence-final THREADS="$threads"
 step floorplan make floorplan-check THREADS="$threads"
 step utilization scripts/listed.sh utilization make final-utilization THREADS="$threads"
 
+# insertion delay and skew of both clocks on the final layout
+step clock-tree make clock-tree-check THREADS="$threads"
+
 # macros, supplies, routing, antennas, constraints and slack of the final layout; misses fail unless listed
 step layout signoff run signoff/sanaga_oam.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc --out build/ci/layout
 
@@ -52,6 +55,7 @@ step early-final make early REV=final THREADS="$threads"
 step equivalence-final make equivalence-final REV=final THREADS="$threads"
 step floorplan-final make floorplan-check REV=final THREADS="$threads"
 step utilization-final scripts/listed.sh utilization-final make final-utilization REV=final THREADS="$threads"
+step clock-tree-final make clock-tree-check REV=final THREADS="$threads"
 step layout-final signoff run signoff/sanaga_oam_final.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc,frozen --out build/ci/layout-final
 
 echo "ci: $passed passed, $failed failed"
