@@ -132,3 +132,26 @@ proc read_corners {check layout sdc macro_libs spef_dir} {
 proc mean_of {values} {
     expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
+
+# Return the clock pins of registers and SRAMs that a clock net reaches through the tree's buffers,
+# inverters and gates.
+proc clock_sinks_below {net} {
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [$pin instance]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set passes 0
+        foreach output $outputs {
+            if {[sta::is_clock $output]} { set passes 1 }
+        }
+        if {$passes && ![is_macro_cell $cell]} {
+            foreach output $outputs {
+                set below [get_nets -quiet -of_objects $output]
+                if {$below ne ""} { lappend found {*}[clock_sinks_below $below] }
+            }
+        } else {
+            lappend found $pin
+        }
+    }
+    return $found
+}

@@ -95,10 +95,29 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/port_nets.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
+# The trunk runs from the clk pin down band 1 to a split in column B's middle channel, which drives a spine
+# down the centre of each band from its middle, north and south. Taps along each spine drive local trees,
+# one for each region's registers, one for its clock gates and one for each SRAM clock pin.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_tree.tcl
+export CLOCK_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TAP_CELL = sky130_fd_sc_hd__buf_16
+export CLOCK_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_*
+# A root repeater at least every 900 um; the root takes an even number of them
+export CLOCK_ROOT_SPAN = 900
+# Sixteen regions a band keep a tap's local tree to two levels
+export CLOCK_REGIONS_PER_BAND = 16
+# A gate whose registers spread over more than 900 um hangs from its spine driver
+export CLOCK_GATE_SPAN = 900
+# Skew that the tree builder aims at when it balances the taps of a spine
+export CLOCK_SPINE_SKEW = 0.03
+# Spine drivers, from the strongest, that can slow an early spine to the latest one
+export CLOCK_SPINE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+# The trunk has its own routing rule, so the builder gives its nets none
+export CLOCK_BUILDER_OPTIONS = -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export CTS_SETUP_MARGIN = 0.6
 
 # Skip the stock metric reports. With scan_en left free ahead of the clock gates, report_checks -from can run
 # without end there, and the clock tree step and the ECO print their own slack.

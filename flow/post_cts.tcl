@@ -1,4 +1,7 @@
-# Timing repair on the built tree
+# Trees below the taps, and timing repair on the built tree
+
+source [file join [file dirname [info script]] clock_local_trees.tcl]
+detailed_placement
 
 # Read the constraints again, so that port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
@@ -20,6 +23,9 @@ foreach corner {slow fast} {
     }
 }
 
+# Repair setup to a margin on the built tree, since the registers at the ports now stand within a few
+# tenths of a nanosecond of the mean arrival, either side, and their budgets count from that mean.
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
