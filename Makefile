@@ -82,6 +82,7 @@ signoff-revision: sources
 		echo "signoff: $(REV) $$check"; \
 		key=$${check#final-}$(if $(filter final,$(REV)),-final); \
 		scripts/listed.sh $$key $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(FINAL_ODB) \
+			CLOCK_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics \
 			|| { echo "signoff: $(REV) $$check FAILED"; status=1; }; \
 	done; \
 	echo "signoff: report of $(REV) in $(SIGNOFF_OUT)/report.json"; \

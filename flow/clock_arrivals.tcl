@@ -101,6 +101,22 @@ proc read_corners {check layout sdc macro_libs spef_dir} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
+    # Read the sign-off run's parasitics where a folder of them is named, so that the figures follow its
+    # extraction, which reads about 5% more wire delay than the router's.
+    if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
+        set files [dict create slow ss_100C_1v60.spef typical tt_025C_1v80.spef fast ff_n40C_1v95.spef]
+        foreach corner $corners {
+            set spef [file join $::env(CHECK_PARASITICS) [dict get $files $corner]]
+            if {![file readable $spef]} {
+                puts "$check: FAIL, cannot read $spef"
+                exit 1
+            }
+            puts "$check: reading the $corner corner's parasitics from $spef"
+            read_spef -corner $corner $spef
+        }
+        return $corners
+    }
+
     # extraction, once per layout
     file mkdir $spef_dir
     set source [list [file normalize $layout] [file size $layout] [file mtime $layout] {*}[dict values $rules]]

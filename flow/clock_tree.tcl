@@ -33,7 +33,7 @@ proc trunk_cell {name master pins x y} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_output]
         $net setSigType CLOCK
         foreach pin $pins {
             set iterm [sta::sta_to_db_pin $pin]

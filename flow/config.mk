@@ -116,7 +116,9 @@ export CLOCK_SPINE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkin
 export CLOCK_BUILDER_OPTIONS = -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Repair hold to 0.12 ns, since the sign-off's extraction reads the fast corner's worst hold about 10 ps
+# under the repair's own estimate.
+export HOLD_SLACK_MARGIN = 0.12
 export CTS_SETUP_MARGIN = 0.6
 
 # Skip the stock metric reports. With scan_en left free ahead of the clock gates, report_checks -from can run

@@ -85,7 +85,7 @@ STAGE_MAKE = $(ORFS_MAKE) -j1
 # Digest every layout setting and every variable given on the command line, the build folder and the
 # sign-off command's options excepted.
 CONFIG_NAMES := $(shell sed -n 's/^[[:space:]]*\(export[[:space:]]\+\|override[[:space:]]\+\)*\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+!]*=.*/\2/p' flow/config.mk | sort -u)
-COMMAND_NAMES := $(filter-out BUILD_DIR SIGNOFF_FLAGS SIGNOFF_OUT,$(foreach name,$(.VARIABLES),$(if $(filter command,$(origin $(name))),$(name))))
+COMMAND_NAMES := $(filter-out BUILD_DIR SIGNOFF_FLAGS SIGNOFF_OUT CLOCK_PARASITICS,$(foreach name,$(.VARIABLES),$(if $(filter command,$(origin $(name))),$(name))))
 LAYOUT_SETTINGS = $(CONFIG_NAMES) $(COMMAND_NAMES) REV THREADS FLOW_THREADS FLOW_HOME PDK_ROOT PLATFORM PNR_EXE ORFS_MAKE \
 	DESIGN_TOP SRAM_MASTERS SRAM_LEFS SRAM_FLOW_LEFS SRAM_REPAIR_LIBS SLOW_STDCELL_LIB FAST_STDCELL_LIB DESIGN_SDC \
 	SANAGA_NETLIST FLOW_ROOT
@@ -372,14 +372,16 @@ CLOCK_MEAN_MAX_NS ?= 3.0
 CLOCK_SKEW_MAX_NS ?= 0.25
 CLOCK_SRAM_OFFSET_MAX_NS ?= 0.3
 
-# Insertion delay and skew of every clock over its sinks, in each mode at each corner.
+# Insertion delay and skew of every clock over its sinks, in each mode at each corner. CLOCK_PARASITICS names
+# a sign-off run's parasitics folder to read in place of the router's extraction.
 CLOCK_LAYOUT ?= $(FINAL_ODB)
+CLOCK_PARASITICS ?=
 clock-tree-check:
 	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for mode in func shift; do \
 		CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MODE=$$mode CLOCK_SDC=$(abspath constraints/sanaga_oam.$$mode.sdc) \
-		CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR) CLOCK_MACRO_LIBS="$(SRAM_KIT_LIBS)" $(CORNER_ENV) \
+		CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR) CLOCK_MACRO_LIBS="$(SRAM_KIT_LIBS)" $(CORNER_ENV) CHECK_PARASITICS=$(CLOCK_PARASITICS) \
 		CLOCK_MEAN_MAX_NS=$(CLOCK_MEAN_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
 		CLOCK_SRAM_OFFSET_MAX_NS=$(CLOCK_SRAM_OFFSET_MAX_NS) \
 		$(PNR_SCRIPT) scripts/clock_tree_check.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_$$mode.log; \

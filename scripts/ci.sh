@@ -40,11 +40,11 @@ step equivalence make equivalence-final THREADS="$threads"
 step floorplan make floorplan-check THREADS="$threads"
 step utilization scripts/listed.sh utilization make final-utilization THREADS="$threads"
 
-# insertion delay and skew of both clocks on the final layout
-step clock-tree make clock-tree-check THREADS="$threads"
-
 # macros, supplies, routing, antennas, constraints and slack of the final layout; misses fail unless listed
 step layout signoff run signoff/sanaga_oam.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc --out build/ci/layout
+
+# insertion delay and skew of both clocks on the final layout, with the parasitics of the step above
+step clock-tree scripts/listed.sh clock-tree-check make clock-tree-check THREADS="$threads" CLOCK_PARASITICS="$PWD/build/ci/layout/parasitics"
 
 # The final revision: its sources, bench, coverage and mutants, its layout from the base's pins and places
 # through detailed routing, and the same checks, with the frozen ports, pins and outline
@@ -55,8 +55,8 @@ step early-final make early REV=final THREADS="$threads"
 step equivalence-final make equivalence-final REV=final THREADS="$threads"
 step floorplan-final make floorplan-check REV=final THREADS="$threads"
 step utilization-final scripts/listed.sh utilization-final make final-utilization REV=final THREADS="$threads"
-step clock-tree-final make clock-tree-check REV=final THREADS="$threads"
 step layout-final signoff run signoff/sanaga_oam_final.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc,frozen --out build/ci/layout-final
+step clock-tree-final scripts/listed.sh clock-tree-check-final make clock-tree-check REV=final THREADS="$threads" CLOCK_PARASITICS="$PWD/build/ci/layout-final/parasitics"
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
