@@ -50,6 +50,14 @@ proc trunk_cell {name master pins x y} {
     return [get_pins $name/A]
 }
 
+# Return the mean place of some pins, the tap's place for them.
+proc load_centre {pins} {
+    set places [lmap pin $pins { pin_place [sta::sta_to_db_pin $pin] }]
+    set count [llength $places]
+    list [expr {[tcl::mathop::+ 0.0 {*}[lmap place $places { lindex $place 0 }]] / $count}] \
+        [expr {[tcl::mathop::+ 0.0 {*}[lmap place $places { lindex $place 1 }]] / $count}]
+}
+
 # Put the spines on the centre lines of the two logic bands, and the split between them in the middle of
 # column B's middle channel, so that both bands hang from the split by equal lengths of trunk.
 lassign [sanaga_column_box A] - - a_east -
@@ -130,10 +138,12 @@ foreach band {1 2} {
             }
         }
         set inputs {}
-        set pins [dict get $kinds registers]
-        if {[llength $pins]} { lappend inputs [trunk_cell clk_tap_${band}_$region $tap_cell $pins $x $y] }
-        set pins [dict get $kinds gates]
-        if {[llength $pins]} { lappend inputs [trunk_cell clk_tap_${band}_${region}_gates $tap_cell $pins [expr {$x + 5.0}] $y] }
+        foreach kind {registers gates} suffix {{} _gates} {
+            set pins [dict get $kinds $kind]
+            if {![llength $pins]} continue
+            lassign [load_centre $pins] load_x load_y
+            lappend inputs [trunk_cell clk_tap_${band}_$region$suffix $tap_cell $pins $load_x $load_y]
+        }
         foreach pin [dict get $kinds srams] {
             lappend inputs [trunk_cell clk_tap_${band}_${region}_sram[llength $inputs] $tap_cell [list $pin] \
                 [expr {$x + 5.0 * [llength $inputs]}] $y]
