@@ -211,3 +211,51 @@ Each finding below was settled in both documents.
      - The fault tick and the count pulses of lanes 4 to 7 cross column B, nine signals that the channel budget did not count (ten with ``ais_hold``)
      - The ten crossings are added to the channel budget in the specification
      - Run final-1: the global route leaves 48 tracks of overflow, 24 of them at the east mouth of column B's top channel, where SW0 narrows the way east; detailed routing ends with no violation, and the overflow is listed as a weakness of the final revision
+
+Clock tree
+----------
+
+The clock tree plan in the specification (Clocks and resets, Clock tree) was reviewed in the same way before the tree was routed, from the requirements and the specification alone.
+The review recomputed the sink counts, the trunk's lengths, the polarity through every branch, the half-cycle read against the SRAM window, the port budgets and both modes, and found them sound.
+It could not check the SRAMs at ss and ff, for which only typical views exist, or the layout itself.
+Each finding below was settled in the specification.
+
+.. list-table:: Findings of the clock tree review
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The stage loads left out the next cells' inputs (root 158 fF of wire and 38 fF of inverter, stated as 165 fF), so the derivation's 2.7 ns at ss was low by up to 0.2 ns, and one step between spine driver sizes can leave 0.1 ns, not 0.05
+     - The stage table now gives the built tree's loads with the next cells' inputs and its delays at each corner, 2.8 ns at ss with the sign-off's extraction; the skew budget counts up to 0.1 ns for the driver step; the 3.0 ns target stands, since the derivation promises no margin under it
+     - ``make clock-tree-check`` and the sign-off's ``clock_arrival`` figures in runs signoff-11 and final-3
+   * - C2
+     - medium
+     - The flow's tree step copies every clock inverter that is not ``dont_touch`` next to each of its loads, which would have moved each trunk inverter to its loads and hung copies on the split and the root
+     - The trunk's cells are ``dont_touch`` from the moment they are placed, and the trees below the taps are built after the step; the text says so
+     - The tree step's log of the base and final layouts (the trunk's seven inverters stand where the script placed them)
+   * - C3
+     - medium
+     - Band 2's centre line runs into SW0 and SW1, so its spine cannot reach past them, and a northern region's tap at the mean height of its sinks could fall inside SW0
+     - Band 2's spine stops at the tables' inner faces, the register and gate taps stand at the mean place of their own loads, and the sinks beyond the tables are reached by their taps' trees through the gaps
+     - Detailed routing of both revisions with no violation, and the clock tree check's skew and SRAM offsets
+   * - C4
+     - low
+     - The routing rule's cost was stated as one track on each layer: on ``met3`` the doubled spacing takes both neighbouring tracks, on ``met4`` none, and column B's middle channel carries about 200 signals in all
+     - Restated: six ``met3`` tracks instead of two where the root and the split share the channel; the spines are cut into short nets by the tree builder's balancing and get no rule
+     - The global route's per-opening report of both revisions
+   * - C5
+     - low
+     - A 0.25 ns skew at ff against the 50 ps hold uncertainty leaves a scan shift link or an SRAM address hold at about zero without repair
+     - The specification states that hold repair covers these paths; the tree gives about 0.13 ns at ff
+     - Hold slack at ff in the sign-off runs signoff-11 and final-3, and the skew at ff in the clock tree check
+   * - C6
+     - low
+     - The floorplan's width table counted 20 + 20 um at each side, 40 um more than the die
+     - The margin rows now read 20 um, with columns A and C against the core edge
+     - The floorplan check of both layouts

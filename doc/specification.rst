@@ -442,6 +442,146 @@ It is also synchronized into the ``hclk`` domain with asynchronous assertion, so
 The initialization-done flag crosses into the ``hclk`` domain through ``oam_sync``.
 ``hresetn`` is released synchronously to ``hclk``, as AHB defines it, and enters no synchronizer.
 
+Clock tree
+~~~~~~~~~~
+
+The clock tree of ``clk`` is planned from the floorplan, and the tree builder of the layout flow makes only its smallest parts.
+Its sinks lie in the two logic bands and on the faces of the macros beside them.
+The counts below are those of the base revision's netlist.
+
+.. table:: Sinks of the two clocks
+
+   =====  ======================================================  =====  =====================================================================
+   Clock  Sink                                                    Count  Where
+   =====  ======================================================  =====  =====================================================================
+   clk    Register clock pins on the tree itself                  4,383  Bands 1 and 2, a few in the channels beside the macros' port-1 faces
+   clk    Register clock pins behind the 130 clock gates          2,247  Lane queues and payload registers, engine stages, parser record
+   clk    Clock pins of the clock gates (``sdlclkp``)               130  Beside their registers
+   clk    SRAM clock pins                                            28  Two on each macro, at the corners of its faces
+   hclk   Register clock pins                                        87  The bridge, at the north end of band 1
+   =====  ======================================================  =====  =====================================================================
+
+West of column B's middle, band 1 and column A's channels hold 2,794 of the sinks of ``clk`` (registers and SRAM pins, counted through the gates), and band 2 and column C's channels hold 3,864.
+Column A's port-1 clock pins sit at the west core edge and column C's at the east core edge, 820 to 920 um from the nearest band.
+
+Structure
+^^^^^^^^^
+
+The ``clk`` pin stands on the north edge above band 1.
+The root runs from it down the centre of band 1 to the height of column B's middle channel and east along that channel to the split, in the channel's middle, half way between the centre lines of the two bands.
+From the split, equal runs of about 550 um reach the centres of both bands, and each band carries a spine along its centre line, driven from its middle by one driver for the north half and one for the south half.
+Each band is cut into 16 regions of equal sink count from north to south.
+Every region has a tap for its registers and one for its clock gates, each at the mean place of its own loads, and a tap on the spine for each of its SRAM clock pins.
+In band 2 the spine stops at the inner faces of SW0 and SW1, about 530 um each way from the middle, and the few sinks beyond the tables are reached by their taps' trees through the gaps beside the tables.
+The tree builder makes the trees behind the clock gates first and then the local trees below the taps, so that it clocks each gate earlier than the plain registers by the delay behind the gate.
+It then balances the taps of each spine against each other by a delay buffer in front of each early tap, which cuts the spine into short nets.
+Last, each early spine's driver is stepped down to the weaker inverter (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``) that brings its registers' mean arrival nearest the latest spine's.
+Two clock gates whose registers spread over more than 900 um (the parser's record and one lane queue's first place) hang from their spine driver, a level above the taps, because the tree behind each of them is a level deeper than a tap's.
+
+.. table:: Levels of the tree of ``clk``
+
+   =============  ==================================  ==================================================================================
+   Level          Cells                               Drives
+   =============  ==================================  ==================================================================================
+   Root           2 ``clkinv_16``                     1,579 um of trunk in two runs of 790 um, the first from the pin
+   Split          ``clkinv_16``                       The four spine drivers, 550 um west and east
+   Spine drivers  4 ``clkinv_16`` to ``clkinv_2``       Half a band's spine, at most 1,025 um in band 1 and 530 um in band 2, 18 to 27 taps
+   Taps           85 ``buf_16``                       One region's registers (32), one region's clock gates (25), or one SRAM pin (28)
+   Local trees    Tree builder                        Two levels to the registers of a tap; one level to the gates, then the tree behind each gate
+   =============  ==================================  ==================================================================================
+
+The trunk has four inversions from the pin to the taps, so the registers see the clock's own polarity.
+Its cells are inverters because a ``clkinv_16`` drives the trunk's long wires in about 0.6 of the delay of a ``buf_16``.
+The tree builder's own cells are buffers and inverter pairs.
+The flow's tree step copies each clock inverter that is not ``dont_touch`` next to each of its loads.
+The trunk's cells are therefore ``dont_touch`` from the moment they are placed, the trees below the taps are built after that step, and the tree of ``hclk``, which the step needs to find, is built before it from buffers alone.
+
+Clock nets are routed on ``met3`` and ``met4``.
+The root and the split's net, 2,692 um in all, get twice the layers' spacing, because a neighbour's edge on them would move every register of the clock.
+On ``met3`` (0.68 um pitch) the doubled spacing takes both neighbouring tracks, and on ``met4`` (0.92 um pitch) it takes none.
+Where the root and the split's west run share 400 um of column B's middle channel on ``met3``, they take six tracks instead of two, out of about 200 that the channel carries across the column.
+The spines and the local trees, which the tree builder cuts into short nets, get no rule.
+
+SRAM clock pins
+^^^^^^^^^^^^^^^
+
+Each SRAM clock pin has a tap of its own, so that the tree builder balances it against the registers of its spine like a cluster of registers, however far it lies from the spine.
+The SRAM's address, data and controls come from registers beside its pins, and its read data is captured beside them, in registers of the same spine.
+A pin clocked late by a time costs the half-cycle read that much of its 4.8 ns and gives it to the launch of the address, and a pin clocked early does the opposite.
+Within 0.3 ns of the mean, either side leaves the read at least 3.0 ns after the macro's clock-to-data, and the address path keeps its budget.
+
+Insertion delay and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The insertion delay of ``clk`` follows from the stage delays at each corner, read from the cells' Liberty tables at the loads that the trunk's wires give (about 0.2 fF per micron on ``met3`` and ``met4``).
+Arrivals are taken midway between the early and the late arrival, as the sign-off command takes its ``clock_arrival`` figures.
+
+.. list-table:: Stage delays of ``clk`` in the base layout, loads with the next cells' inputs (ns)
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - Stage
+     - Load
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Pin to the first root inverter
+     - 45 fF
+     - 0.16
+     - 0.09
+     - 0.07
+   * - Root, each of two stages of 790 um
+     - 160 to 170 fF
+     - 0.22 to 0.24
+     - 0.13 to 0.14
+     - 0.08 to 0.09
+   * - Split, 1,113 um and four inverters
+     - 310 fF
+     - 0.32
+     - 0.17
+     - 0.12
+   * - Spine driver, half a spine
+     - 160 to 320 fF
+     - 0.30 to 0.50
+     - 0.17 to 0.29
+     - 0.12 to 0.20
+   * - Deepest branch below a spine driver
+     -
+     - 1.45
+     - 0.82
+     - 0.55
+   * - Mean register arrival, the sum
+     - 
+     - 2.8
+     - 1.6
+     - 1.1
+
+The deepest branch below a spine is a tap of clock gates: the tap (0.3 ns at ss), one level to the gates, the gate itself (about 0.45 ns with its load of one level), and the level behind it.
+The tree builder delays every other tap of the spine to that branch, and the spine drivers then bring the four spines to the latest.
+So the mean register arrival comes to about 2.8 ns at ss, 1.6 ns at tt and 1.1 ns at ff with the sign-off's extraction, which reads about 5% more wire delay than the router's.
+The skew is what the balancing leaves: the tree builder's balance of the taps of a spine (about 0.1 ns), the step between two sizes of spine driver (up to 0.1 ns at the spines' loads), and the spread within a tap's own tree (about 0.05 ns), 0.2 to 0.25 ns in all.
+At ff the same sources scale to about 0.13 ns, against the 50 ps hold uncertainty, and hold repair closes the short paths between registers that the skew leaves, scan shift links among them.
+The tree of ``hclk`` is a single small tree at the bridge, with an insertion delay of about 0.78 ns at ss and no skew to speak of.
+
+.. list-table:: Clock tree targets, at ss_100C_1v60 in both modes on the routed layout
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Target
+   * - Mean register arrival of ``clk``
+     - at most 3.0 ns
+   * - Skew of ``clk``, the latest minus the earliest arrival over its registers and SRAM clock pins
+     - at most 0.25 ns
+   * - Each SRAM clock pin against the mean register arrival
+     - within 0.3 ns
+   * - Mean register arrival and skew of ``hclk``
+     - at most 3.0 ns and 0.25 ns
+
+The derivation gives 2.8 ns with no margin that it can promise under 3.0 ns, since the loads of the spines and the depth of the gated branches decide the last tenth of a nanosecond, so 3.0 ns stands.
+The clock gates' own clock pins lead their registers by the gate's delay and the tree behind it, 0.5 to 1.4 ns at ss, by design, and are shown but not judged.
+``make clock-tree-check`` reads these figures at every corner and in both modes, judges them at ss (the skew at every corner), and reads the sign-off run's parasitics where a run names them.
+
 Test modes
 ----------
 
@@ -474,13 +614,13 @@ Twelve large and two small macros take 3.821 mm2.
    ========  ==========  ============================================================================================================
    Region    Width (um)  Contents
    ========  ==========  ============================================================================================================
-   margin    20 + 20     Die edge to core, core edge to column; ingress pins enter through column A's channels
+   margin    20          Die edge to core, column A against the core edge; ingress pins enter through its channels
    column A  683.1       Path banks PB0 to PB3
    band 1    301.1       Parser at mid-height, lanes 0 to 3, bridge at the north end
    column B  683.1       Path banks PB4 to PB7
    band 2    535.2       Lanes 4 to 7, registers, arbiter and engine beside column C, SW0 at the north end and SW1 at the south end, update unit
    column C  683.1       Group tables GT0 to GT3
-   margin    20 + 20     Forwarding and egress pins leave through column C's channels
+   margin    20          Core edge to die, column C against the core edge; forwarding and egress pins leave through its channels
    ========  ==========  ============================================================================================================
 
 The die is 2,926 by 2,090 um (1.4:1), with a core 20 um inside it.
