@@ -28,7 +28,7 @@ proc scan_clock_pin {inst} {
     return $pin
 }
 
-# Follow a clock pin back through buffers, inverters and clock gates to its port. Return the port and
+# Follow a clock pin back through buffers, inverters (bufinv among them) and clock gates to its port. Return the port and
 # whether the clock arrives inverted.
 proc scan_clock_source {iterm} {
     set inverted 0
@@ -43,6 +43,9 @@ proc scan_clock_source {iterm} {
         set master [[$inst getMaster] getName]
         if {[regexp {__s?dlclkp_} $master]} {
             set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {__bufinv_} $master]} {
+            set net [[$inst findITerm A] getNet]
+            set inverted [expr {!$inverted}]
         } elseif {[regexp {__(clk)?(buf|dlybuf)} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[regexp {__(clk)?inv} $master]} {
