@@ -145,6 +145,40 @@ The block was timed with these conditions at its boundary, and you must keep to 
 
 Your clock tree ends at the ``clk`` and ``hclk`` pins, and the block's own tree adds its insertion delay behind them.
 Balance your port registers against the block's mean register arrival, which the Liberty views include and which the sign-off report gives for each clock, mode and corner (``clock_arrival`` figures).
+The figures of release 1.1 are below, the same in both modes.
+
+.. list-table:: Mean register arrival behind the clock pins, release 1.1 (ns)
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Clock
+     - Revision
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - base (run signoff-11)
+     - 2.93
+     - 1.67
+     - 1.13
+   * - ``clk``
+     - final (run final-3)
+     - 2.83
+     - 1.62
+     - 1.11
+   * - ``hclk``
+     - base (run signoff-11)
+     - H2.93
+     - H1.67
+     - H1.13
+   * - ``hclk``
+     - final (run final-3)
+     - H2.83
+     - H1.62
+     - H1.11
+
+Release 1.0 had 4.37 ns at ss, 2.45 ns at tt and 1.63 ns at ff for ``clk``, so a chip tree balanced to release 1.0 must be rebalanced for release 1.1.
+The registers and SRAM clock pins of ``clk`` span 0.31 ns at ss in the base revision and 0.26 ns in the final revision, more than the specification's 0.25 ns, which stands among the open items of the README.
 The jitter and the skew between your port registers and the block's must fit inside the uncertainty given above.
 In scan shift, both clocks run at 25 MHz.
 

@@ -559,6 +559,7 @@ Arrivals are taken midway between the early and the late arrival, as the sign-of
 The deepest branch below a spine is a tap of clock gates: the tap (0.3 ns at ss), one level to the gates, the gate itself (about 0.45 ns with its load of one level), and the level behind it.
 The tree builder delays every other tap of the spine to that branch, and the spine drivers then bring the four spines to the latest.
 So the mean register arrival comes to about 2.8 ns at ss, 1.6 ns at tt and 1.1 ns at ff with the sign-off's extraction, which reads about 5% more wire delay than the router's.
+The sign-off runs read 2.93, 1.67 and 1.13 ns in the base revision (run signoff-11) and 2.83, 1.62 and 1.11 ns in the final revision (run final-3), since the taps' places and the gated branches differ between layouts by about 0.1 ns.
 The skew is what the balancing leaves: the tree builder's balance of the taps of a spine (about 0.1 ns), the step between two sizes of spine driver (up to 0.1 ns at the spines' loads), and the spread within a tap's own tree (about 0.05 ns), 0.2 to 0.25 ns in all.
 At ff the same sources scale to about 0.13 ns, against the 50 ps hold uncertainty, and hold repair closes the short paths between registers that the skew leaves, scan shift links among them.
 The tree of ``hclk`` is a single small tree at the bridge, with an insertion delay of about 0.78 ns at ss and no skew to speak of.
@@ -578,7 +579,7 @@ The tree of ``hclk`` is a single small tree at the bridge, with an insertion del
    * - Mean register arrival and skew of ``hclk``
      - at most 3.0 ns and 0.25 ns
 
-The derivation gives 2.8 ns with no margin that it can promise under 3.0 ns, since the loads of the spines and the depth of the gated branches decide the last tenth of a nanosecond, so 3.0 ns stands.
+The derivation gives 2.8 ns with no margin that it can promise under 3.0 ns, since the loads of the spines and the depth of the gated branches decide the last tenth of a nanosecond, as the base's 2.93 ns shows, so 3.0 ns stands.
 The clock gates' own clock pins lead their registers by the gate's delay and the tree behind it, 0.5 to 1.4 ns at ss, by design, and are shown but not judged.
 ``make clock-tree-check`` reads these figures at every corner and in both modes, judges them at ss (the skew at every corner), and reads the sign-off run's parasitics where a run names them.
 

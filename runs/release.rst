@@ -7,7 +7,7 @@ At a release nothing may be open, so the pending die-area goal fails both.
 Between run final-2 and the release run, a hand-off call rebuilt the final revision's layout once at the same settings and thread count; the flow's reports gave the same slack and overflow, and the release run's recorded figures matched final-2's.
 
 Base revision (run release-base, layout of run signoff-10)
-----------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -19,7 +19,7 @@ Base revision (run release-base, layout of run signoff-10)
 Every other check passed, and the recorded figures of run signoff-10 were met within their 2%.
 
 Final revision (run release-final, layout of run final-2)
----------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -33,7 +33,32 @@ Final revision (run release-final, layout of run final-2)
 Every other check passed, the frozen check among them, and the recorded figures of run final-2 were met within their 2%.
 
 Outcome
--------
+~~~~~~~
 
 Release 1.0 is delivered with both revisions not signed off at every target: the die-area goal fails at the release bars on both, and the base revision's utilization is under its floor.
 Everything else that the sign-off command judges passes on both revisions, and the hand-off views of both are made by ``make handoff``.
+
+Release 1.1 (runs rel11-base and rel11-final)
+---------------------------------------------
+
+Release 1.1 holds both revisions with the designed clock tree.
+Each release run is the sign-off command with ``--release`` on the layout of run signoff-11 or final-3, in the same clean clone, without a rebuild: ``signoff run signoff/sanaga_oam.toml -D rev=base -D build=build/base --release -j 7`` and ``signoff run signoff/sanaga_oam_final.toml -D build=build/final -D base=build/base --release -j 7``.
+The clone had moved on to commit 9fe6657, whose only change to the flow is the scan trace's reading of ``bufinv`` cells; the base layout rebuilt at that commit has the same DEF, byte for byte.
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.1153e+06 (at most 4.646e+06)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sanaga_oam-base (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  frozen       3 of 3 items passed, 161 s
+   PASS  mutants      2 of 2 items passed, 1636 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.1153e+06 (at most 4.646e+06)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sanaga_oam_final (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+As in release 1.0, the die-area goal alone fails at the release bars, every other check of the command passes on both revisions, and the recorded figures of runs signoff-11 and final-3 were met.
+The own checks of ``make signoff`` passed on both revisions apart from the listed utilization floor and the listed clock skew; the floorplan check's chain reading, which failed in that run on the new tree's ``bufinv`` cells, passed on the same layouts once commit 9fe6657 fixed it.
+Release 1.1 is therefore delivered with both revisions not signed off at every target, for the die area, the base's utilization floor and the clock skew.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a run that decided something.
-Slack is setup at ss_100C_1v60 in mode ``func`` with scan flops, 5% OCV and 0.3 ns uncertainty, and hold at the fast corner once the tree exists.
+Slack is setup at ss_100C_1v60 (worst over both modes from signoff-10 on) with scan flops, 5% OCV and 0.3 ns uncertainty, and hold at the fast corner once the tree exists.
 Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
@@ -28,4 +28,10 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    final-2        6dcb990  sign-off, OPEN      +1.111    0      +0.061     48        0           0.342       ``runs/final-first.rst``
    release-base   322a557  release, FAIL       +0.892    0      +0.092     0         0           0.323       ``runs/release.rst``
    release-final  7ffec65  release, FAIL       +1.111    0      +0.061     48        0           0.342       ``runs/release.rst``
+   ctree-1        f8644d2  GDS, ECO            +1.065    0      +0.062     1         0           not read    ``runs/clock-tree.rst``
+   ctree-2        c417463  sign-off, partial   +1.675    0      +0.102     1         0           not read    ``runs/clock-tree.rst``
+   signoff-11     bf04cbf  sign-off, OPEN      +1.788    0      +0.097     1         0           0.334       ``runs/clock-tree.rst``
+   final-3        bf04cbf  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/clock-tree.rst``
+   rel11-base     bf04cbf  release, FAIL       +1.788    0      +0.097     1         0           0.334       ``runs/release.rst``
+   rel11-final    bf04cbf  release, FAIL       +1.535    0      +0.089     89        0           0.356       ``runs/release.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
