@@ -222,6 +222,20 @@ Each follows from where the new tree puts one SRAM clock pin or one port registe
    :width: 560
 
 
+The clock tree check
+--------------------
+
+``make clock-tree-check`` was first run on the routed layout of release 1.0, where it must fail, and it did, in both modes:
+
+.. code-block:: text
+
+   clock tree: FAIL clk   slow    mean register arrival 4.185 ns (limit 3.000), 6630 registers at 3.985 to 4.332 ns
+   clock tree: FAIL clk   slow    skew 0.347 ns (limit 0.250), 3.985 ns at u_parser.beat_type[6]$_DFF_P_/CLK to 4.332 ns at u_engine.result_8[3]$_DFF_P_/CLK
+   clock tree: FAIL, 2 figures over their limits in mode func
+
+It also failed on a missing layout, on a limit that is no number, and on an SRAM clock pin that no clock reached, and it passed on the same layout with the limits raised.
+With the router's extraction it read the mean 4% under the sign-off command's 4.37 ns, so it reads the sign-off run's parasitics where a run names them (``CLOCK_PARASITICS``), as ``make signoff`` and CI do; then it agrees with the command's ``clock_arrival`` figures to 1 ps.
+
 Unchecked
 ---------
 
