@@ -62,3 +62,22 @@ The clone had moved on to commit 9fe6657, whose only change to the flow is the s
 As in release 1.0, the die-area goal alone fails at the release bars, every other check of the command passes on both revisions, and the recorded figures of runs signoff-11 and final-3 were met.
 The own checks of ``make signoff`` passed on both revisions apart from the listed utilization floor and the listed clock skew; the floorplan check's chain reading, which failed in that run on the new tree's ``bufinv`` cells, passed on the same layouts once commit 9fe6657 fixed it.
 Release 1.1 is therefore delivered with both revisions not signed off at every target, for the die area, the base's utilization floor and the clock skew.
+
+A whole ``make signoff`` (without ``--record``) from a clean clone at commit c239ce6 repeated both runs as signoff-12 and final-4 in 54 minutes.
+Both end SIGNOFF OPEN with the die-area goal alone open, the record check finds every recorded figure of signoff-11 and final-3 again, and every own check passes apart from the listed utilization floor of the base and the listed clock skew of both revisions:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam-base (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   scan shift: PASS
+   reset x: PASS
+   port skew: PASS in mode func
+   port skew: PASS in mode shift
+   listed: clock-tree-check fails and stands in signoff/pending
+   listed: utilization fails and stands in signoff/pending
+   check: all passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   listed: clock-tree-check-final fails and stands in signoff/pending
+   check: all passed

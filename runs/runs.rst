@@ -34,4 +34,6 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    final-3        bf04cbf  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/clock-tree.rst``
    rel11-base     bf04cbf  release, FAIL       +1.788    0      +0.097     1         0           0.334       ``runs/release.rst``
    rel11-final    bf04cbf  release, FAIL       +1.535    0      +0.089     89        0           0.356       ``runs/release.rst``
+   signoff-12     c239ce6  sign-off, OPEN      +1.788    0      +0.097     1         0           0.334       ``runs/release.rst``
+   final-4        c239ce6  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/release.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
