@@ -17,13 +17,21 @@ endif
 
 all: place
 
-# The final revision is built from a copy of the base sources with the patches of eco/ applied.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ifeq ($(REV),final)
+# The final revision is built from a copy of the base sources with the final patches of eco/ applied. The
+# 125 MHz grade (REV=grade) applies its own patches on top of those.
+ECO_PATCHES := $(sort $(wildcard eco/final-*.patch))
+ifeq ($(REV),grade)
+ECO_PATCHES += $(sort $(wildcard eco/grade-*.patch))
+SOURCES_NAME := sanaga_oam_125
+SDC_NAME := sanaga_oam_125
+else
+SOURCES_NAME := sanaga_oam_final
+endif
+ifneq ($(filter final grade,$(REV)),)
 SRC_DIR := $(BUILD_DIR)/src
 include $(SRC_DIR)/sources.mk
 $(SRC_DIR)/sources.mk: $(ECO_PATCHES) design.json scripts/eco_sources.sh $(shell find rtl tb model tests -type f)
-	scripts/eco_sources.sh $(SRC_DIR) $(ECO_PATCHES)
+	scripts/eco_sources.sh $(SRC_DIR) $(SOURCES_NAME) $(ECO_PATCHES)
 sources: $(SRC_DIR)/sources.mk
 else
 sources:
@@ -43,12 +51,12 @@ bench:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# The final revision keeps the base's pins and macro places: its layout copies the pin shapes of the base's
-# routed layout, and the floorplan check compares its macros with the base's.
+# The final revision and the grade keep the base's pins and macro places: their layouts copy the pin shapes
+# of the base's routed layout, and the floorplan check compares their macros with the base's.
 BASE_DIR := build/base
 BASE_FINAL_DEF := $(BASE_DIR)/orfs/results/sky130hd/sanaga_oam/base/6_final.def
-ifeq ($(REV),final)
-SIGNOFF_CONFIG := signoff/sanaga_oam_final.toml
+ifneq ($(filter final grade,$(REV)),)
+SIGNOFF_CONFIG := signoff/$(SOURCES_NAME).toml
 SIGNOFF_VARS := -D build=$(BUILD_DIR) -D base=$(BASE_DIR)
 export BASE_DEF := $(abspath $(BASE_FINAL_DEF))
 export CHECK_BASE_DEF := $(abspath $(BASE_FINAL_DEF))
@@ -61,15 +69,16 @@ endif
 # recorded figures, or --release.
 SIGNOFF_FLAGS ?=
 
-# Rebuild both revisions to GDS from clean build folders, ECO included, run the sign-off command whole on
-# each into a folder of its own, then the project's own checks. Every check runs, and the target fails if
-# any fails that signoff/pending does not list.
+# Rebuild both revisions and the 125 MHz grade to GDS from clean build folders, ECO included, run the
+# sign-off command whole on each into a folder of its own, then the project's own checks. Every check runs,
+# and the target fails if any fails that signoff/pending does not list.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/full
 OWN_CHECKS := scan-shift reset-x port-skew clock-tree-check final-utilization floorplan-check
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-revision REV=base || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REV=final || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REV=grade || status=1; \
 	exit $$status
 
 signoff-revision: sources
@@ -80,7 +89,7 @@ signoff-revision: sources
 		|| { echo "signoff: the sign-off command failed on $(REV)"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $(REV) $$check"; \
-		key=$${check#final-}$(if $(filter final,$(REV)),-final); \
+		key=$${check#final-}$(if $(filter final grade,$(REV)),-$(REV)); \
 		scripts/listed.sh $$key $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(FINAL_ODB) \
 			CLOCK_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics \
 			|| { echo "signoff: $(REV) $$check FAILED"; status=1; }; \

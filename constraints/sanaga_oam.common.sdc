@@ -28,6 +28,11 @@ set_timing_derate -late -cell_delay 1.10 $sram_masters
 # only on the design, its ports and clocks, so the design's 0.75 ns stands for those pins as well.
 set_max_transition 0.75 [current_design]
 
+# Paths that get a bound in place of a budget are held to one core period, rounded down.
+if {![info exists core_bound]} {
+    set core_bound 9.6
+}
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ahb_outside [at_mean_arrival hclk]
@@ -48,22 +53,22 @@ set ahb_scan_out [get_ports {scan_out[15]}]
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 # rst_n is asserted at any time and released through a synchronizer, so it gets a bound in place of a
 # budget and no hold check.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # AHB reset
 set_input_delay {*}$ahb_outside 0.0 [get_ports hresetn]
 # hresetn is asserted at any time and released by the system on an hclk edge. Bound it like rst_n, which
 # leaves the release at least 10 ns of the 20 ns hclk period before the next edge, and drop its hold check.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # clock crossings
 # The AHB bridge hands requests over by a four-phase handshake with the data held until the acknowledge
 # returns. Bound the crossing paths to one core period, so that data and request arrive together, and
 # drop their hold checks, which mean nothing between unrelated clocks.
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The acknowledge and the read data return the same way.
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

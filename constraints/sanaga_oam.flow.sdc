@@ -9,8 +9,8 @@ unset_case_analysis [get_ports scan_en]
 # Bound scan_en as mode shift does. Mode func holds it still, so without this bound repair would leave its
 # tree to every scan flop as long as the slew limit allows.
 set_input_delay {*}$core_outside 0.0 [get_ports scan_en]
-set_max_delay 9.6 -from [get_ports scan_en]
+set_max_delay $core_bound -from [get_ports scan_en]
 
 # Leave test_mode free too, so that repair also times rst_n through the reset bypass to every reset pin,
-# which mode shift selects and bounds by the same 9.6 ns as the synchronizer's input.
+# which mode shift selects and bounds like the synchronizer's input.
 unset_case_analysis [get_ports test_mode]

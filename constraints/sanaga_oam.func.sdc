@@ -1,7 +1,11 @@
 # Sanaga-OAM functional mode
 
 # core clock
-create_clock -name clk -period 9.615 [get_ports clk]
+# A speed grade sets core_period and core_bound before it sources this file.
+if {![info exists core_period]} {
+    set core_period 9.615
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -48,5 +52,5 @@ set_input_delay {*}$ahb_outside 0.0 $ahb_scan_in
 set_output_delay {*}$ahb_outside 0.0 $ahb_scan_out
 # With scan_en low, scan_in reaches only deselected scan inputs and scan_out only shows a register that
 # nothing outside reads, so these ports get a bound in place of a budget.
-set_max_delay 9.6 -from [get_ports scan_in*]
-set_max_delay 9.6 -to [get_ports scan_out*]
+set_max_delay $core_bound -from [get_ports scan_in*]
+set_max_delay $core_bound -to [get_ports scan_out*]

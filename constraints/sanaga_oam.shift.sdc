@@ -28,7 +28,7 @@ set_output_delay {*}$ahb_outside -min 0.0 $ahb_scan_out
 set_input_delay {*}$core_outside 0.0 [get_ports scan_en]
 # scan_en reaches the registers of both clocks, so a budget on either clock would make its paths to the
 # other one a crossing. It gets a bound from the pin instead.
-set_max_delay 9.6 -from [get_ports scan_en]
+set_max_delay $core_bound -from [get_ports scan_en]
 
 # functional ports
 set core_inputs [get_ports {ing_* fwd_ready egr_tready}]
@@ -43,5 +43,5 @@ set functional_inputs [concat $core_inputs $ahb_inputs]
 set functional_outputs [concat $core_outputs $ahb_outputs]
 # While the chains shift, the tester holds the functional inputs still and ignores the functional
 # outputs, so these ports get a bound in place of a budget.
-set_max_delay 9.6 -from $functional_inputs
-set_max_delay 9.6 -to $functional_outputs
+set_max_delay $core_bound -from $functional_inputs
+set_max_delay $core_bound -to $functional_outputs

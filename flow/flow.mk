@@ -12,9 +12,11 @@ DESIGN_PARAMETERS := NUM_LANES=$(NUM_LANES)
 
 # sources, in the order that the design description gives
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/sanaga_oam.func.sdc
-LAYOUT_SDC := constraints/sanaga_oam.flow.sdc
-SHIFT_SDC := constraints/sanaga_oam.shift.sdc
+# constraints of the revision's clock, sanaga_oam at 104 MHz or sanaga_oam_125
+SDC_NAME ?= sanaga_oam
+FUNC_SDC := constraints/$(SDC_NAME).func.sdc
+LAYOUT_SDC := constraints/$(SDC_NAME).flow.sdc
+SHIFT_SDC := constraints/$(SDC_NAME).shift.sdc
 COMMON_SDC := constraints/sanaga_oam.common.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
@@ -347,7 +349,8 @@ CORNER_ENV = TYPICAL_STDCELL_LIB=$(TYPICAL_STDCELL_LIB) RCX_RULES_SLOW=$(RCX_RUL
 
 scan-shift:
 	mkdir -p $(CHECK_DIR)
-	THREADS=$(FLOW_THREADS) scripts/scan_shift.sh $(FINAL_NETLIST) $(REPORTS)/scan_chains.rpt $(CHECK_DIR)/scan_shift
+	SCAN_SIM_BUILD="$(SCAN_SIM_BUILD)" SCAN_SIM_RUN="$(SCAN_SIM_RUN)" \
+	scripts/scan_shift.sh $(FINAL_NETLIST) $(REPORTS)/scan_chains.rpt $(CHECK_DIR)/scan_shift
 
 RESET_X_NETLIST ?= $(FINAL_NETLIST)
 RESET_X_DIR := $(CHECK_DIR)/reset_x
@@ -360,7 +363,7 @@ port-skew:
 	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for mode in func shift; do \
-		SKEW_LAYOUT=$(SKEW_LAYOUT) SKEW_MODE=$$mode SKEW_SDC=$(abspath constraints/sanaga_oam.$$mode.sdc) \
+		SKEW_LAYOUT=$(SKEW_LAYOUT) SKEW_MODE=$$mode SKEW_SDC=$(abspath constraints/$(SDC_NAME).$$mode.sdc) \
 		SKEW_SPEF_DIR=$(CHECK_SPEF_DIR) SKEW_MACRO_LIBS="$(SRAM_KIT_LIBS)" $(CORNER_ENV) \
 		$(PNR_SCRIPT) scripts/port_skew.tcl 2>&1 | tee $(CHECK_DIR)/port_skew_$$mode.log; \
 		test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -380,7 +383,7 @@ clock-tree-check:
 	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for mode in func shift; do \
-		CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MODE=$$mode CLOCK_SDC=$(abspath constraints/sanaga_oam.$$mode.sdc) \
+		CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MODE=$$mode CLOCK_SDC=$(abspath constraints/$(SDC_NAME).$$mode.sdc) \
 		CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR) CLOCK_MACRO_LIBS="$(SRAM_KIT_LIBS)" $(CORNER_ENV) CHECK_PARASITICS=$(CLOCK_PARASITICS) \
 		CLOCK_MEAN_MAX_NS=$(CLOCK_MEAN_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
 		CLOCK_SRAM_OFFSET_MAX_NS=$(CLOCK_SRAM_OFFSET_MAX_NS) \

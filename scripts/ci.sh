@@ -58,6 +58,17 @@ step utilization-final scripts/listed.sh utilization-final make final-utilizatio
 step layout-final signoff run signoff/sanaga_oam_final.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc,frozen --out build/ci/layout-final
 step clock-tree-final scripts/listed.sh clock-tree-check-final make clock-tree-check REV=final THREADS="$threads" CLOCK_PARASITICS="$PWD/build/ci/layout-final/parasitics"
 
+# The 125 MHz grade of the final revision, checked like the final revision
+step sources-grade make sources REV=grade
+step function-grade signoff run signoff/sanaga_oam_125.toml --only lock,design,bench,coverage,mutants --out build/ci/function-grade
+step flow-grade make final REV=grade THREADS="$threads"
+step early-grade make early REV=grade THREADS="$threads"
+step equivalence-grade make equivalence-final REV=grade THREADS="$threads"
+step floorplan-grade make floorplan-check REV=grade THREADS="$threads"
+step utilization-grade scripts/listed.sh utilization-grade make final-utilization REV=grade THREADS="$threads"
+step layout-grade signoff run signoff/sanaga_oam_125.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc,frozen --out build/ci/layout-grade
+step clock-tree-grade scripts/listed.sh clock-tree-check-grade make clock-tree-check REV=grade THREADS="$threads" CLOCK_PARASITICS="$PWD/build/ci/layout-grade/parasitics"
+
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

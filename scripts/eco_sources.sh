@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# Sources of the final revision
+# Sources of the final revision and the 125 MHz grade
 #
-# Usage: scripts/eco_sources.sh SRC_DIR PATCH...
-# Copies the base sources into SRC_DIR, applies the patches of eco/ in order, and writes a design
-# description whose paths count from the repository root, and a make fragment with the RTL files.
+# Usage: scripts/eco_sources.sh SRC_DIR NAME PATCH...
+# Copies the base sources into SRC_DIR, applies the patches in order, and writes the design description
+# NAME.json, whose paths count from the repository root, and a make fragment with the RTL files.
 set -euo pipefail
 
 src="$1"
-shift
+name="$2"
+shift 2
 
 rm -rf "$src"
 mkdir -p "$src"
@@ -23,11 +24,12 @@ if find "$src" -name '*.rej' | grep -q .; then
   exit 1
 fi
 
-python3 - "$src" <<'PYTHON'
+python3 - "$src" "$name" <<'PYTHON'
 import json
 import sys
 
 src = sys.argv[1]
+name = sys.argv[2]
 design = json.load(open(f"{src}/design.json"))
 
 def rooted(path):
@@ -42,10 +44,10 @@ if bench:
     bench["files"] = [rooted(path) for path in bench["files"]]
     bench["inc"] = [rooted(path) for path in bench.get("inc", [])]
     bench["data"] = [rooted(path) for path in bench.get("data", [])]
-json.dump(design, open(f"{src}/sanaga_oam_final.json", "w"), indent=2)
+json.dump(design, open(f"{src}/{name}.json", "w"), indent=2)
 
 with open(f"{src}/sources.mk", "w") as fragment:
     fragment.write("# written by scripts/eco_sources.sh\n")
     fragment.write("RTL_FILES := " + " ".join(design["files"]) + "\n")
 PYTHON
-echo "eco: sources of the final revision in $src"
+echo "eco: sources of $name in $src"
