@@ -98,6 +98,13 @@ python3 -c 'import re, sys; text = open(sys.argv[1]).read(); text = re.sub(r",\s
 cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_EXE) --config job.yaml
 endef
 
+# Scan shift simulation with the kit's cell models, two-state from a random start. Verilator's options are
+# given to Poppy's verilate command. Both commands run in the check's own folder.
+SCAN_SIM_BUILD = $(SIM_EXE) verilate --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-MULTIDRIVEN --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
+	--top-module scan_shift_tb -Mdir obj -o scan_shift
+SCAN_SIM_RUN = obj/scan_shift +verilator+rand+reset+2 +verilator+seed+7
+
 # Four-state reset test of a netlist (RESET_X_NETLIST) with the kit's cell models, from an unknown start.
 define RESET_X_RECIPE
 rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
