@@ -5,10 +5,19 @@ set -euo pipefail
 netlist="$1"
 chains="$2"
 work="$3"
-threads="${THREADS:-4}"
 cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 
-for input in "$netlist" "$chains" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
+# Take the simulator's build and run commands from the flow
+if [ -z "${SCAN_SIM_BUILD:-}" ] || [ -z "${SCAN_SIM_RUN:-}" ]; then
+  echo "scan shift: FAIL, SCAN_SIM_BUILD and SCAN_SIM_RUN must give the simulator's commands"
+  exit 1
+fi
+read -r -a build_command <<< "$SCAN_SIM_BUILD"
+read -r -a run_command <<< "$SCAN_SIM_RUN"
+
+# Check the inputs
+sources=("$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" model/sram/*.sv "$netlist" tests/scan_shift_tb.sv)
+for input in "$chains" "${sources[@]}"; do
   if [ ! -r "$input" ]; then
     echo "scan shift: FAIL, cannot read $input"
     exit 1
@@ -31,18 +40,20 @@ if [ "${#plusargs[@]}" -ne 16 ] || [ "$total" -ne "$flops" ]; then
   exit 1
 fi
 
-# Build the netlist with the kit's cell models, as logic without delays.
+# Build the netlist with the kit's cell models, as logic without delays. Both commands run in the work
+# folder, so the sources are passed with their full paths.
+mapfile -t sources < <(realpath "${sources[@]}")
 rm -rf "$work"
 mkdir -p "$work"
+cd "$work"
 echo "scan shift: building in $work"
 start=$SECONDS
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
-  --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" model/sram/*.sv "$netlist" tests/scan_shift_tb.sv \
-  > "$work/build.log" 2>&1 || { tail -n 30 "$work/build.log"; echo "scan shift: FAIL, the build stopped"; exit 1; }
+"${build_command[@]}" "${sources[@]}" > build.log 2>&1 \
+  || { tail -n 30 build.log; echo "scan shift: FAIL, the build stopped"; exit 1; }
 echo "scan shift: built in $((SECONDS - start)) s"
 
 # Shift from a random start state.
-"$work/obj/scan_shift" +verilator+rand+reset+2 +verilator+seed+7 "${plusargs[@]}" | tee "$work/run.log"
-grep -q '^scan shift: PASS' "$work/run.log"
+start=$SECONDS
+"${run_command[@]}" "${plusargs[@]}" | tee run.log
+echo "scan shift: ran in $((SECONDS - start)) s"
+grep -q '^scan shift: PASS' run.log
