@@ -125,7 +125,7 @@ FORCE:
 
 
 .PHONY: handoff
-.PHONY: synth floorplan place place-timing grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
+.PHONY: synth floorplan place place-timing path-classes grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
 
 .PHONY: synthesis
 synthesis: $(SYNTH_NETLIST)
@@ -208,6 +208,13 @@ place-timing: place
 	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=$(abspath $(FUNC_SDC)) SRAM_TIMING_LIBS="$(SRAM_KIT_LIBS)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	$(PNR_SCRIPT) flow/placed_timing.tcl 2>&1 | tee $(REPORTS)/3_place_timing.rpt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Sort the placed layout's failing setup paths into classes, with the worst path of each.
+path-classes: place
+	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=$(abspath $(FUNC_SDC)) SRAM_TIMING_LIBS="$(SRAM_KIT_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	$(PNR_SCRIPT) flow/path_classes.tcl 2>&1 | tee $(REPORTS)/3_place_classes.rpt; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Hold the placed layout and these settings to the floorplan and scan targets.
