@@ -259,3 +259,65 @@ Each finding below was settled in the specification.
      - The floorplan's width table counted 20 + 20 um at each side, 40 um more than the die
      - The margin rows now read 20 um, with columns A and C against the core edge
      - The floorplan check of both layouts
+
+Review of the speed grade
+-------------------------
+
+The specification's Speed grade section was reviewed in the same way before the grade was routed, from the requirements, the grade's limits and the specification alone.
+The review recomputed the port shares, the paths between registers, the clock gate enables, the address launch, the crossings and the resynchronization time, the ``hresetn`` release, reset recovery, the ``PRESCALE`` figures, the insertion delay's share, power and IR drop, and hold at ss and ff, and found them sound.
+It worked the forwarding handshake through a load just after reset, loads in consecutive cycles, a bypass, a full FIFO, a long stall and a reset in mid-traffic, and found the sequence numbers at the port unchanged.
+
+.. list-table:: Findings of the speed grade review
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The grade keeps the outline (6,115,340 um2 against the die-area goal of 4,646,000) and the tree whose skew missed 0.25 ns by 13 ps in the final revision, and the Targets section did not say that both fail
+     - Targets now says so; both stay open items of the grade, listed with their figures in ``signoff/pending``
+     - The grade's sign-off run GRADE_RUN and ``make clock-tree-check`` on it
+   * - G2
+     - medium
+     - The claim that the final revision's layout would miss 8.0 ns by at most 0.080 ns contradicted the fwd_ready path (1.006 ns short) and the counters (0.425 ns short), since a routed slack at 9.615 ns does not bound a placed path at 8.0 ns, and it covered mode func only
+     - The claim is removed; the section points to the classes of failing paths measured on the final revision's placed layout at 8.0 ns, and the grade's sign-off times both modes
+     - ``make path-classes`` on the final revision's placed layout and on each grade run (the grade's run record)
+   * - G3
+     - medium
+     - The half-cycle read takes the SRAM's typical delay with 10% derate (0.58 ns), while the kit's cells are 1.64 to 1.75 times slower at ss, the taps fall 0.05 ns slower than they rise, and the SRAM pin's offset was taken from the mean instead of from the capturing register
+     - The section gives both estimates: about 1.95 ns left for the wire with an ss-scaled SRAM and the slower fall, 2.40 ns with the skew of run final-3 bounding the offset; the read meets either way, and the figures stay marked as estimates
+     - Setup at ss in the grade's sign-off run GRADE_RUN (the paths from ``dout``), as an estimate on the typical view
+   * - G4
+     - medium
+     - The fallback for the evaluate-and-forward loop (outcomes computed ahead for each value of the deciding bits) cannot be built, since the evaluation reads about 16 bits of the forwarded word
+     - The fallback is removed; the loop's slack is read instead (+0.97 ns in the grade's placed layout), and no restructuring is needed
+     - ``make path-classes`` on the grade's placed layout and setup at ss in run GRADE_RUN
+   * - G5
+     - medium
+     - A clock gate whose enable depended on ``fwd_ready`` or ``egr_tready`` would leave 0.17 ns for the ready's buffer tree
+     - Not a fault of the design: the update unit has no clock gate and synthesis infers none; the section now says so
+     - The grade's synthesized netlist (clock gates only where the RTL instantiates them)
+   * - G6
+     - low
+     - ``scan_en`` is bounded to 8.0 ns in both modes while the grade's limits give ``scan_*`` a 10 ns input budget in mode shift, which together would fail by 2 ns
+     - Not a fault: the bound counts from the pin with no input delay, while the sign-off judges the 10 ns budget against the 40 ns shift clock, so both hold at once; the constraints are those of the 104 MHz configurations with the bound changed
+     - Mode shift of the grade's sign-off run GRADE_RUN (setup, ports and exceptions)
+   * - G7
+     - low
+     - The changes table named a floorplan section of the grade that did not exist, for a fence of the bridge's read-data registers that would move ``hclk`` sinks 0.9 mm south
+     - The fence was tried and left out (the grade's run record); the section Floorplan of the grade now describes the one change that stays, the reset synchronizer at the centre of the core
+     - The grade's run record, runs grade-2 and grade-3
+   * - G8
+     - low
+     - The grade's cell limit of 38,000 is described as twice the final revision's size, which is 36,330
+     - None in the project: the limit belongs to the specification's limits, and the grade's 18,3xx cells lie far under it either way
+     - The sign-off's size check in run GRADE_RUN
+   * - G9
+     - low
+     - ``egr_tready`` decides more registers than ``fwd_ready`` (78 against 41), and the message count and ``message_room`` were not said to be built like ``update_room``
+     - The egress load and its next beat are now computed for both values of the ready; the message count and room keep the selected load in a 3-bit sum, which the placed layout times with room, and the section says so
+     - ``make path-classes`` on the grade's placed layout, and the locked testbench at 8.0 ns

@@ -855,6 +855,466 @@ The fault messages have no exchange with the far end that the block must keep in
    * - Reference model and testbench
      - The same rules, and the checks in the interface guide (fault management)
 
+Speed grade
+-----------
+
+The final revision is also built at 125 MHz, with ``clk`` at 8.000 ns, under its own sign-off configuration ``sanaga_oam_125``.
+This speed grade is laid out in the base's outline with the base's pin shapes and macro places, and it keeps the final revision's function, ports and register map.
+It passes the final revision's testbench, reference model and SRAM models unchanged, run with an 8.0 ns clock.
+The base and final revisions at 104 MHz stay as released and remain the block's sign-off at the clock that the requirements set, and the grade is built beside them.
+Its RTL changes are a patch on the final revision's sources, each called for by a timing report, so that the two 104 MHz configurations still build as released.
+The grade's constraints set the core period and the bound to 8.0 ns, then read the constraints of the 104 MHz configurations and share every other line with them.
+
+Targets
+~~~~~~~
+
+The neighbouring blocks do not speed up with this one, so the port budgets stay in nanoseconds and the block's own share of each port path loses the whole 1.615 ns.
+
+.. list-table:: Targets of the grade against the 104 MHz configurations
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Grade
+     - 104 MHz
+   * - ``clk`` in mode ``func``
+     - 8.000 ns
+     - 9.615 ns
+   * - ``hclk`` in mode ``func``, both clocks in mode ``shift``
+     - 20 ns, 40 ns
+     - 20 ns, 40 ns
+   * - Clock uncertainty, setup and hold
+     - 0.3 ns, 0.05 ns
+     - 0.3 ns, 0.05 ns
+   * - Port budgets of ``ing_``, ``fwd_`` and ``egr_`` (``clk``), ``ahb_`` (``hclk``) and ``scan_`` (mode ``shift``)
+     - 3.8, 4.3, 3.8, 9.0 and 10.0 ns
+     - 3.8, 4.3, 3.8, 9.0 and 10.0 ns
+   * - Bound on every path without a budget (resets, clock crossings, ``scan_en`` and the ports that a mode leaves idle), in both modes
+     - 8.0 ns
+     - 9.6 ns
+   * - Static IR drop per rail
+     - 3%, with 9.6 mW for each SRAM
+     - 3%, with 8 mW for each SRAM
+   * - Synthesized cells
+     - at most 38,000
+     - at most 35,000
+
+The bench goals, the die-area goal and the clock tree targets (Clock tree) are those of the 104 MHz configurations.
+The grade keeps the base's outline, so it misses the die-area goal exactly as the two revisions do, and it inherits the tree whose skew the final revision misses by 13 ps (run final-3); both stay open items of the grade.
+
+Cell figures
+~~~~~~~~~~~~
+
+The budgets below are read at ss_100C_1v60 from the kit's Liberty, at a clock slew of 0.1 to 0.15 ns and a load of 10 fF unless stated, with the 5% late derate on delays.
+A gate level counts 0.3 ns, as in Budgets under the final revision, or 0.315 ns with the derate.
+Setup times are those of a falling D input, the larger of the two.
+
+.. list-table:: Cell figures at ss_100C_1v60 (ns)
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - Figure
+     - Cell
+     - Liberty
+     - Derated
+   * - Clock to output of a register
+     - ``sdfxtp_1``, ``sdfrtp_1``
+     - 0.76
+     - 0.80
+   * - Setup of a register
+     - ``sdfxtp_1``
+     - 0.46
+     - 0.46
+   * - Setup of a register with asynchronous reset
+     - ``sdfrtp_1``
+     - 0.67
+     - 0.67
+   * - Setup of a clock gate's enable
+     - ``sdlclkp_1``
+     - 0.46
+     - 0.46
+   * - Port buffer of an input, light load
+     - ``buf_4``
+     - 0.30
+     - 0.32
+   * - Port buffer of an output, 20 fF
+     - ``buf_4``
+     - 0.34
+     - 0.36
+   * - SRAM clock to ``dout`` after the falling edge, 27.6 fF
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 0.529
+     - 0.58
+   * - SRAM clock to ``dout`` after the falling edge, 27.6 fF
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 0.508
+     - 0.56
+   * - SRAM setup of address, data, mask and selects
+     - both macros
+     - 0.103
+     - 0.103
+
+The SRAMs' own delays take the 10% derate of the constraints, which leaves their setup, a check, as the view gives it.
+Their view is the typical one at 1.8 V and 25 C, the only one in the kit, so the SRAM figures and everything derived from them are estimates.
+The read-data pins may drive no more than 27.6 fF, the last point of the view's table, so their figure at that load is the worst.
+
+Paths between registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: A path between registers of ``clk`` at ss_100C_1v60 (ns)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 104 MHz
+     - 125 MHz
+   * - Period
+     - 9.615
+     - 8.000
+   * - Setup uncertainty
+     - 0.30
+     - 0.30
+   * - Clock skew at its target
+     - 0.25
+     - 0.25
+   * - Clock to output of the launching register
+     - 0.80
+     - 0.80
+   * - Setup of a capturing register with reset
+     - 0.67
+     - 0.67
+   * - Left for logic and wire
+     - 7.60
+     - 5.98
+   * - Gate levels in that time, before wire
+     - 24
+     - 19
+
+A clock gate's enable has less than this, because the gate is clocked 0.5 to 1.4 ns ahead of its registers (Insertion delay and skew).
+With the gate 1.4 ns early, the enable path has 4.79 ns at 8.0 ns, against 6.40 ns at 104 MHz.
+
+The final revision's worst setup slack of +1.535 ns at ss (run final-3) belongs to its routed layout at 9.615 ns, and a path of that layout loses up to 1.615 ns at 8.0 ns, so the figure alone does not say which paths miss.
+Timed at 8.0 ns, the final revision's placed layout misses on 144 endpoints, by up to 1.006 ns, in the classes of the run record of the grade.
+
+The evaluate-and-forward loop of the group engine stays one cycle, as the requirements fix it.
+It holds only the forward multiplexer and the state evaluation (Group engine, Pipeline).
+The multiplexer takes two levels of the 5.98 ns, which leaves about 17 levels for the evaluation and its wire.
+Its paths miss by 0.260 ns in the final revision's placed layout timed at 8.0 ns, and keep +0.97 ns in the grade's placed layout once synthesis works to the 8.0 ns clock, so the grade leaves the loop as it is.
+The evaluation reads about 16 bits of the forwarded word, so computing its outcomes ahead for each value, as the lane's merge stage does for three bits, is no remedy here, and a second cycle is not allowed.
+The lane's own one-cycle loop took 3.48 ns before layout (Budgets, under the final revision), which leaves it about 2.5 ns for wire.
+
+Ports
+~~~~~
+
+Every port budget counts from the mean arrival of the block's clock at its registers, as the integration guide describes under Clocks and constraints.
+The block therefore keeps 8.0 - 3.8 = 4.2 ns of an ingress path, 8.0 - 4.3 = 3.7 ns of a forwarding path and 4.2 ns of an egress path, where it kept 5.8, 5.3 and 5.8 ns at 104 MHz.
+The setup uncertainty and the port register's own setup or clock to output come off these shares.
+
+.. list-table:: Port paths of ``clk`` at ss_100C_1v60 (ns)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Item
+     - ``ing_*``, ``egr_tready``
+     - ``fwd_ready``
+     - ``fwd_valid``, ``fwd_data``
+     - Other ``egr_*``
+   * - Block's share
+     - 4.2
+     - 3.7
+     - 3.7
+     - 4.2
+   * - Setup uncertainty
+     - 0.30
+     - 0.30
+     - 0.30
+     - 0.30
+   * - Port register's clock against the mean, at most the skew target
+     - 0.25
+     - 0.25
+     - 0.25
+     - 0.25
+   * - Port buffer
+     - 0.32
+     - 0.32
+     - 0.36
+     - 0.36
+   * - Setup of the input register, or clock to output of the output register
+     - 0.67
+     - 0.67
+     - 0.80
+     - 0.80
+   * - Left for logic and wire
+     - 2.66
+     - 2.16
+     - 1.99
+     - 2.49
+   * - Left at 104 MHz
+     - 4.28
+     - 3.78
+     - 3.61
+     - 4.11
+
+An input may therefore pass only three or four gate levels (about 1.0 to 1.3 ns) between the port buffer and its register, and the rest is for the wire from the pin.
+The forwarding and egress ports lie on the east edge beyond column C, and the update unit sits in band 2 west of that column, so about 0.8 ns of each of these paths is the buffered run through one of column C's channels.
+``fwd_ready`` has room for its own buffer tree and one or two levels in front of each register that it decides, and for nothing else, so the ready may only select between values that are already computed (Forwarding handshake below).
+``egr_tready`` is held to the same rule, since it decides as many registers.
+Every output is driven straight from a register, with only the port buffer between them.
+
+Forwarding handshake
+~~~~~~~~~~~~~~~~~~~~
+
+In the final revision, ``fwd_ready`` decides whether the output register loads, and the load enables the increment of the 14-bit sequence number.
+Synthesis folds that enable into the incrementer as its carry input, so the ready starts a carry chain of eight levels.
+Timed at 8.0 ns, that path misses by 1.006 ns in the final revision's placed layout and still by 0.346 ns when synthesized for 8.0 ns.
+
+The grade counts each load of the output register one cycle late.
+``sequence_owed`` is set in the cycle after a load, and the sequence number adds it in that cycle, so the register holds the count of the loads before the last one.
+The record that a load takes carries ``sequence_number + sequence_owed``, which is the count of all earlier loads, exactly the number that the final revision sends.
+The sum is worked out from registers alone, and ``fwd_ready`` only selects whether the output register takes it.
+The FIFO count and ``update_room`` are likewise computed for both outcomes of the handshake, and the ready selects between them.
+A record from the engine is written into the FIFO place at the tail whether or not it bypasses the FIFO, so that the write of the four places does not wait for the ready.
+A bypassed record leaves the tail where it was, and that place, which is free whenever a record bypasses, is written again by the next record.
+
+The message egress follows the same rule.
+Whether the output register loads is worked out for ``egr_tready`` high and low, and the next ``egr_tdata`` and ``egr_tkeep`` are worked out for both, so that the ready selects between values that are ready.
+The message FIFO takes each record at its tail in the same way.
+The message count and ``message_room`` still add the selected load in a 3-bit sum, which the placed layout times with room.
+Neither link has a clock gate, and synthesis infers none, so neither ready reaches a gate's enable.
+
+.. list-table:: Forwarding handshake of the grade, in the cycle of a load and the next
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Final revision
+     - Grade
+   * - ``fwd_data`` sequence field
+     - ``sequence_number``
+     - ``sequence_number + sequence_owed``
+   * - ``sequence_number`` after the load
+     - incremented at the load
+     - incremented one cycle later
+   * - ``sequence_owed``
+     - not present
+     - set for the cycle after each load
+
+The ports see the same records, sequence numbers and handshakes in the same cycles, so the interface guide does not change.
+The first update after ``rst_n`` still carries sequence number 0.
+The added register is one flop, and the sum is the path of the old incrementer, moved off the ready.
+The testbench, which checks that each transfer's sequence number follows the one before, passes on the grade unchanged.
+
+Half-cycle SRAM read
+~~~~~~~~~~~~~~~~~~~~
+
+Read data leave a macro after the falling edge of the clock, so a read has half of the 8.0 ns period, 4.0 ns (Memories).
+The derivation follows that of SRAM clock pins under Clock tree, with the Liberty figures above.
+
+.. list-table:: SRAM read and address paths at ss_100C_1v60 (ns, estimates)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 104 MHz
+     - 125 MHz
+   * - Half period, from the falling edge to the capturing rising edge
+     - 4.808
+     - 4.000
+   * - Setup uncertainty
+     - 0.30
+     - 0.30
+   * - SRAM clock pin late against the capturing register, at its target
+     - 0.30
+     - 0.30
+   * - Clock to ``dout``, 32x512 macro, with the 10% derate
+     - 0.58
+     - 0.58
+   * - Setup of the capturing register
+     - 0.46
+     - 0.46
+   * - Left for the wire and buffer from ``dout`` to the register
+     - 3.17
+     - 2.36
+   * - Full period, from the address register to the rising edge at the macro
+     - 9.615
+     - 8.000
+   * - Setup uncertainty
+     - 0.30
+     - 0.30
+   * - SRAM clock pin early against the address register, at its target
+     - 0.30
+     - 0.30
+   * - Clock to output of the address register
+     - 0.80
+     - 0.80
+   * - SRAM setup of the address
+     - 0.10
+     - 0.10
+   * - Left for the buffers and wire from the register to the address pin
+     - 8.11
+     - 6.50
+
+The read keeps the rule of the 104 MHz configurations, with the capturing register beside the macro and no logic between ``dout`` and that register.
+The 2.36 ns left are enough for a buffer and the wire into the channel where the register stands.
+The table takes the constraints' 10% derate on the typical view, which is what sign-off times.
+The kit's cells are 1.64 to 1.75 times slower at ss than at tt, so a macro at ss could take about 0.93 ns from the falling edge to ``dout``, and the tap's slower fall shortens the half period at the pin by about 0.05 ns.
+With both, about 1.95 ns are still left for the wire, so the read meets either way, and the figures above remain estimates.
+The SRAM clock pins of the final revision's tree stand at most 0.102 ns from the mean (run final-3), but a pin is judged against its capturing register, so the skew over all sinks bounds the offset, and with the 0.263 ns of that run 2.40 ns are left.
+The address needs no half cycle, because the wrapper registers it beside the macro's pins and the macro samples it at the next rising edge.
+The address logic (the bank select and the choice of access) lies in front of the wrapper's register, in an ordinary path between registers.
+
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+``oam_regs`` holds ten 32-bit counters in the final revision.
+Five of them count a pulse from each lane in one cycle, and the discard count one from the parser as well, so a step is at most 9.
+Synthesized for 9.615 ns, each sum is a ripple carry of about 20 gate levels, about 6.3 ns at ss, which is more than the 5.98 ns that a path between registers has at 8.0 ns before any wire.
+Timed at 8.0 ns, the final revision's placed layout misses on 31 counter bits by up to 0.425 ns.
+
+Synthesized against the grade's 8.0 ns clock, the same RTL maps each sum to a faster adder, and the counters keep +0.817 ns of slack in the grade's placed layout.
+The grade therefore keeps the counters as written, and no read rule changes.
+Should a later layout need more, a counter can be split into a low and a high half whose carry into the high half is decoded from an all-ones flag of the low half, which keeps the count exact in every cycle.
+A carry into the high half that is registered instead would make the high half lag by a cycle after each wrap of the low half, so a read in that cycle would return a count 65,536 short, and that form is not used.
+
+Clock crossings and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings are those of Clocks and resets, unchanged.
+In the grade the constraints hold every crossing path and both resets to 8.0 ns, one core period, where the 104 MHz configurations hold them to 9.6 ns.
+
+.. list-table:: Crossings and resets in the grade
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Path
+     - Bound
+     - Time before the value is used
+   * - Request, address, direction and write data into the core
+     - 8.0 ns
+     - The third ``clk`` edge after the request first reaches its synchronizer, at least 16.0 ns later
+   * - Acknowledge, read data and response into the bridge
+     - 8.0 ns
+     - The third ``hclk`` edge after the acknowledge first reaches its synchronizer, at least 40 ns later
+   * - Initialization flag into the bridge
+     - 8.0 ns
+     - Two ``hclk`` edges through its synchronizer
+   * - ``rst_n`` to the reset synchronizers of both clocks
+     - 8.0 ns
+     - Asserted at once, released through two stages
+   * - ``hresetn`` to the bridge
+     - 8.0 ns
+     - The next ``hclk`` edge, 20 ns after the edge that released it
+
+The bound of one core period keeps the held address and data ahead of the request.
+Both leave the bridge on the same ``hclk`` edge or the data earlier, the data arrive within 8.0 ns, and the core takes them at least two ``clk`` periods after the first synchronizer stage could first see the request, so they have settled with about one period to spare.
+The acknowledge and the read data return the same way, against the longer ``hclk`` period.
+The block now takes at most 8.0 ns of the ``hclk`` period after the ``hresetn`` pin, which leaves your release of ``hresetn`` 12 ns to reach the pin, so the 10 ns that the integration guide asks for still holds.
+
+The first stage of each ``clk`` synchronizer has one period less the register's clock to output and setup to resolve, 6.53 ns against 8.15 ns at 104 MHz.
+The kit's Liberty gives no metastability constants, so the mean time between failures is not computed.
+The request line changes twice in an access, and accesses are at least 16 cycles apart.
+The minimum reset lengths of the interface guide stay as they are, since the ``clk`` cycles that they cover only get shorter.
+
+Microsecond tick
+~~~~~~~~~~~~~~~~
+
+``PRESCALE`` keeps its reset value of 104 in the grade, because the reference model and the testbench expect it after reset and the grade passes them unchanged.
+Software must write 125 to ``PRESCALE`` before it enables any path, so that the microsecond tick comes every 125 cycles of 8.0 ns.
+The integration guide gives that value.
+
+If software leaves ``PRESCALE`` at 104, the tick comes every 832 ns, and every interval, timeout and timer pass runs 125/104 = 1.20 times fast.
+LOC is then declared after about 2.9 intervals instead of 3.5 (9.6 ms instead of 11.6 ms on the 3.3 ms interval), so two lost frames in a row can declare it and switch the group.
+The wait-to-restore of ``WTR_TIME`` at its reset value ends after about 250 s instead of 300 s, and a fault condition can end after 2.9 refresh periods instead of at least 3.5, so two lost refreshes can end it.
+
+Insertion delay against the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the tree of Clock tree, with its structure and its targets.
+Its insertion delay takes a larger share of the shorter period, but the port budgets count from the mean register arrival, so it costs them nothing.
+
+.. list-table:: Clock tree of ``clk`` against the 8.0 ns period, at ss_100C_1v60
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Target
+     - Final revision (run final-3)
+     - Share of 8.0 ns (of 9.615 ns)
+   * - Mean register arrival
+     - at most 3.0 ns
+     - 2.83 ns
+     - 35% (29%)
+   * - Skew over registers and SRAM clock pins
+     - at most 0.25 ns
+     - 0.263 ns, missed
+     - 3.3% (2.7%)
+   * - Worst SRAM clock pin against the mean
+     - within 0.3 ns
+     - 0.102 ns
+     - 1.3% (1.1%)
+
+The chip's tree must balance its port registers against that mean arrival, as the integration guide describes.
+The skew target counts in full in every path between registers above, so a tree at the target leaves those budgets as derived.
+The final revision's tree misses that target by 13 ps, an open item that the grade inherits with the tree.
+An SRAM clock pin that is late by some time takes that time from the 4.0 ns read and gives it to the address path.
+At the 0.3 ns limit the read still leaves 2.36 ns for its wire, so the limit stands.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The kit's Liberty gives the cells and the SRAMs less than 0.5 mW of leakage together, even at ss_100C_1v60, so the recorded power on the workload is taken as dynamic and scaled by 125/104.
+The workload runs the same cycles at 8.0 ns, so its activity per cycle does not change.
+The grade's own repair and RTL changes add cells, so these figures are estimates until the grade's own sign-off run measures them.
+
+.. list-table:: Power and static IR drop on the workload
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Final revision at 104 MHz (run final-3)
+     - Grade at 125 MHz (estimate)
+   * - Total power
+     - 241.0 mW
+     - 289.7 mW
+   * - Clock power
+     - 24.6 mW
+     - 29.6 mW
+   * - Static IR drop, worst rail
+     - 7.8 mV (0.43%) with 8 mW for each SRAM
+     - 9.4 mV (0.52%) with 9.6 mW for each SRAM
+
+The IR-drop limit stays 3% of 1.8 V (54 mV) and takes 9.6 mW for each SRAM, the 8 mW of the requirements scaled to 125 MHz.
+The drop of the grid is linear in its currents, so the grade's drop follows from the final revision's with every current scaled by 1.20.
+The SRAMs' typical view gives them more on the workload (189.0 mW for the 14 macros in run signoff-10, 16.2 mW each at 125 MHz).
+Even with every current scaled by a further 16.2 / 9.6 = 1.69, the drop would stay under 16 mV (0.9%).
+
+Changes against the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the floorplan of Floorplan, with the base's outline, pins and macro places, and one addition.
+The core reset synchronizer is fixed at the centre of the core, in column B's middle channel beside the clock split, where the 104 MHz configurations leave it to the placer beside ``rst_n`` on the north edge.
+From there its output reaches the farthest register through at most about 2.5 mm of buffered wire instead of about 4 mm.
+Timed at 8.0 ns, reset recovery misses on 65 endpoints by up to 0.858 ns in the final revision's placed layout, and with the synchronizer at the pin, the repair after the tree started the grade from -3.05 ns on a reset pin, its 0.6 ns margin included (run grade-1).
+``rst_n`` itself now runs from the north edge to the centre, about 1.6 mm, inside its bound of 8.0 ns.
+
+.. list-table:: Changes of the grade by unit
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - ``oam_update``
+     - The forwarding and egress handshakes of Forwarding handshake: the sequence number counts each load one cycle late, the next state of both output registers and both FIFOs is computed for either value of the ready, and each FIFO takes a record at its tail whether or not the record bypasses it
+   * - Other units
+     - None; the counters of ``oam_regs`` meet 8.0 ns as synthesized for it (Statistics counters)
+   * - Constraints
+     - The core period and the bound of 8.0 ns
+   * - Layout settings
+     - The core reset synchronizer is fixed at the centre of the core (Floorplan of the grade)
+
 Model checking
 --------------
 
