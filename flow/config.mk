@@ -144,3 +144,10 @@ export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.03
+
+# 125 MHz grade
+# The core reset synchronizer is fixed at the centre of the core, where its output reaches every register
+# within the shorter period.
+ifeq ($(REV),grade)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/reset_place.tcl
+endif
