@@ -280,7 +280,7 @@ It worked the forwarding handshake through a load just after reset, loads in con
      - high
      - The grade keeps the outline (6,115,340 um2 against the die-area goal of 4,646,000) and the tree whose skew missed 0.25 ns by 13 ps in the final revision, and the Targets section did not say that both fail
      - Targets now says so; both stay open items of the grade, listed with their figures in ``signoff/pending``
-     - The grade's sign-off run GRADE_RUN and ``make clock-tree-check`` on it
+     - The grade's sign-off run grade-5 and ``make clock-tree-check`` on it
    * - G2
      - medium
      - The claim that the final revision's layout would miss 8.0 ns by at most 0.080 ns contradicted the fwd_ready path (1.006 ns short) and the counters (0.425 ns short), since a routed slack at 9.615 ns does not bound a placed path at 8.0 ns, and it covered mode func only
@@ -290,12 +290,12 @@ It worked the forwarding handshake through a load just after reset, loads in con
      - medium
      - The half-cycle read takes the SRAM's typical delay with 10% derate (0.58 ns), while the kit's cells are 1.64 to 1.75 times slower at ss, the taps fall 0.05 ns slower than they rise, and the SRAM pin's offset was taken from the mean instead of from the capturing register
      - The section gives both estimates: about 1.95 ns left for the wire with an ss-scaled SRAM and the slower fall, 2.40 ns with the skew of run final-3 bounding the offset; the read meets either way, and the figures stay marked as estimates
-     - Setup at ss in the grade's sign-off run GRADE_RUN (the paths from ``dout``), as an estimate on the typical view
+     - Setup at ss in the grade's sign-off run grade-5 (the paths from ``dout``), as an estimate on the typical view
    * - G4
      - medium
      - The fallback for the evaluate-and-forward loop (outcomes computed ahead for each value of the deciding bits) cannot be built, since the evaluation reads about 16 bits of the forwarded word
-     - The fallback is removed; the loop's slack is read instead (+0.97 ns in the grade's placed layout), and no restructuring is needed
-     - ``make path-classes`` on the grade's placed layout and setup at ss in run GRADE_RUN
+     - The fallback is removed; the loop's slack is read instead (+0.93 ns in the grade's placed layout of run grade-4), and no restructuring is needed
+     - ``make path-classes`` on the grade's placed layout and setup at ss in run grade-5
    * - G5
      - medium
      - A clock gate whose enable depended on ``fwd_ready`` or ``egr_tready`` would leave 0.17 ns for the ready's buffer tree
@@ -305,7 +305,7 @@ It worked the forwarding handshake through a load just after reset, loads in con
      - low
      - ``scan_en`` is bounded to 8.0 ns in both modes while the grade's limits give ``scan_*`` a 10 ns input budget in mode shift, which together would fail by 2 ns
      - Not a fault: the bound counts from the pin with no input delay, while the sign-off judges the 10 ns budget against the 40 ns shift clock, so both hold at once; the constraints are those of the 104 MHz configurations with the bound changed
-     - Mode shift of the grade's sign-off run GRADE_RUN (setup, ports and exceptions)
+     - Mode shift of the grade's sign-off run grade-5 (setup, ports and exceptions)
    * - G7
      - low
      - The changes table named a floorplan section of the grade that did not exist, for a fence of the bridge's read-data registers that would move ``hclk`` sinks 0.9 mm south
@@ -315,7 +315,7 @@ It worked the forwarding handshake through a load just after reset, loads in con
      - low
      - The grade's cell limit of 38,000 is described as twice the final revision's size, which is 36,330
      - None in the project: the limit belongs to the specification's limits, and the grade's 18,3xx cells lie far under it either way
-     - The sign-off's size check in run GRADE_RUN
+     - The sign-off's size check in run grade-5
    * - G9
      - low
      - ``egr_tready`` decides more registers than ``fwd_ready`` (78 against 41), and the message count and ``message_room`` were not said to be built like ``update_room``

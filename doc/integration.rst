@@ -5,19 +5,21 @@ Sanaga-OAM is the MPLS-TP OAM and protection engine of the packet-transport swit
 Its outline is 2,926 by 2,090 um, it holds 14 SRAM macros in three columns, its signals are routed on ``met1`` to ``met4``, and its power grid uses ``met4`` and ``met5``.
 The block comes in two revisions with the same outline, ports, pins and macro places.
 The base revision is built from the frozen RTL, and the final revision adds reception of the fault-management messages AIS and LKR.
+Both run at 104 MHz, and the final revision also comes as a 125 MHz grade in the same outline, with the same ports, pins and macro places (125 MHz grade below).
 How the block behaves at its ports and registers is in the Sanaga-OAM interface guide, and how it is built is in the Sanaga-OAM specification.
 
 Hand-off views
 --------------
 
-``make signoff`` rebuilds and signs off both revisions, the base first, since the final revision takes its pins and macro places from the base's routed layout.
-Each revision is then handed off on its own:
+``make signoff`` rebuilds and signs off both revisions and the grade, the base first, since the others take their pins and macro places from the base's routed layout.
+Each is then handed off on its own:
 
 .. code-block:: text
 
    make signoff
    make handoff REV=base
    make handoff REV=final
+   make handoff REV=grade
 
 ``make handoff REV=REV`` puts the views of that revision into ``build/REV/handoff``, and fails if that revision has no sign-off run.
 The layout stages are stamped by the content of their inputs, so the hand-off after a sign-off run reuses the layout that was signed off.
@@ -145,40 +147,51 @@ The block was timed with these conditions at its boundary, and you must keep to 
 
 Your clock tree ends at the ``clk`` and ``hclk`` pins, and the block's own tree adds its insertion delay behind them.
 Balance your port registers against the block's mean register arrival, which the Liberty views include and which the sign-off report gives for each clock, mode and corner (``clock_arrival`` figures).
-The figures of release 1.1 are below, the same in both modes.
+The figures of release 1.2 are below, the same in both modes.
 
-.. list-table:: Mean register arrival behind the clock pins, release 1.1 (ns)
+.. list-table:: Mean register arrival behind the clock pins, release 1.2 (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
    * - Clock
-     - Revision
+     - Configuration
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - base (run signoff-11)
+     - base (run signoff-13)
      - 2.93
      - 1.67
      - 1.13
    * - ``clk``
-     - final (run final-3)
+     - final (run final-5)
      - 2.83
      - 1.62
      - 1.11
+   * - ``clk``
+     - 125 MHz grade (run grade-5)
+     - 2.74
+     - 1.57
+     - 1.07
    * - ``hclk``
-     - base (run signoff-11)
-     - H2.93
-     - H1.67
-     - H1.13
+     - base (run signoff-13)
+     - 0.77
+     - 0.43
+     - 0.29
    * - ``hclk``
-     - final (run final-3)
-     - H2.83
-     - H1.62
-     - H1.11
+     - final (run final-5)
+     - 0.71
+     - 0.39
+     - 0.26
+   * - ``hclk``
+     - 125 MHz grade (run grade-5)
+     - 0.66
+     - 0.37
+     - 0.25
 
-Release 1.0 had 4.37 ns at ss, 2.45 ns at tt and 1.63 ns at ff for ``clk``, so a chip tree balanced to release 1.0 must be rebalanced for release 1.1.
-The registers and SRAM clock pins of ``clk`` span 0.31 ns at ss in the base revision and 0.26 ns in the final revision, more than the specification's 0.25 ns, which stands among the open items of the README.
+The base and final revisions have the same tree and figures as in release 1.1.
+Release 1.0 had 4.37 ns at ss, 2.45 ns at tt and 1.63 ns at ff for ``clk``, so a chip tree balanced to release 1.0 must be rebalanced.
+The registers and SRAM clock pins of ``clk`` span 0.31 ns at ss in the base revision, 0.26 ns in the final revision and 0.31 ns in the grade, more than the specification's 0.25 ns, which stands among the open items of the README.
 The jitter and the skew between your port registers and the block's must fit inside the uncertainty given above.
 In scan shift, both clocks run at 25 MHz.
 
@@ -277,7 +290,7 @@ Software tells them apart by ``ID``, and your chip needs no change to take eithe
      - fault condition and age
    * - Utilization target
      - 53%
-     - at most 58% (18,179 synthesized cells against the base's 16,315)
+     - at most 58% (18,165 synthesized cells against the base's 16,301)
    * - Outline, ports, pins, macro places
      - 2,926 by 2,090 um
      - identical to the base
@@ -289,3 +302,61 @@ In the final revision, software sets ``FAULT_PERIOD`` from the Refresh Timer tha
 Bit 8 of ``FAULT_PERIOD`` chooses whether AIS also holds off the switch on loss of continuity; it resets to 0, and the carrier's approval decides its setting.
 Both are given in the interface guide under Fault management (final revision).
 The README's targets table gives the measured utilization, timing and IR drop of each revision's signed-off run.
+
+125 MHz grade
+-------------
+
+The final revision also comes as a speed grade that runs ``clk`` at 125 MHz (8.000 ns) in mode ``func``.
+It has the final revision's function, register map, ports, pins, outline and macro places, and you can put it in place of the final revision without any change to your floorplan or power grid.
+You build it with ``REV=grade`` and hand it off with ``make handoff REV=grade``, and its sign-off configuration is ``signoff/sanaga_oam_125.toml``.
+The base and final revisions at 104 MHz stay the block's sign-off at the clock of the requirements.
+
+``hclk`` stays at 20 ns, and both clocks run at 40 ns in mode ``shift``.
+The port budgets in nanoseconds are those of the table above, because your blocks beside the ports do not get faster.
+The resets, ``scan_en``, the clock crossings and the ports that a mode leaves idle get a bound of 8.0 ns instead of 9.6 ns, so your release of ``hresetn`` on an ``hclk`` edge must reach the pin within 12 ns of that edge.
+
+Software must write 125 to ``PRESCALE`` before it enables any path, so that the microsecond tick comes every 125 cycles.
+``PRESCALE`` resets to 104 in the grade as in the revisions, and left at 104 it makes every interval, timeout and timer run 1.20 times fast, so that loss of continuity can be declared after two lost frames.
+At 104 MHz software leaves ``PRESCALE`` at its reset value.
+
+The grade's slack at its ports in run grade-5 is below, worst over each group of ports, in mode ``func`` with the budgets above.
+
+.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-5)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``ing_*`` (inputs)
+     - +1.744 / +0.380
+     - +2.758 / +0.150
+     - +3.185 / +0.065
+   * - ``fwd_ready`` (input)
+     - +0.741 / +0.711
+     - +1.959 / +0.333
+     - +2.483 / +0.177
+   * - ``fwd_valid``, ``fwd_data`` (outputs)
+     - +1.149 / +1.081
+     - +2.194 / +0.567
+     - +2.629 / +0.356
+   * - ``egr_tready`` (input)
+     - +1.009 / +0.811
+     - +2.378 / +0.379
+     - +2.901 / +0.199
+   * - the other ``egr_*`` ports (outputs)
+     - +1.240 / +0.776
+     - +2.505 / +0.373
+     - +2.998 / +0.218
+   * - ``ahb_*`` inputs
+     - +7.808 / +0.531
+     - +9.298 / +0.227
+     - +9.853 / +0.113
+   * - ``ahb_*`` outputs
+     - +9.284 / +0.921
+     - +9.967 / +0.450
+     - +10.227 / +0.273
+
+Balance your port registers against the grade's own mean register arrival, 2.74 ns at ss, 1.57 ns at tt and 1.07 ns at ff for ``clk`` (table above), which is 0.09 ns, 0.05 ns and 0.04 ns earlier than the final revision's.
+The grade draws about 289 mW on the workload against 241 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.

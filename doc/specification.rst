@@ -999,7 +999,7 @@ Timed at 8.0 ns, the final revision's placed layout misses on 144 endpoints, by 
 The evaluate-and-forward loop of the group engine stays one cycle, as the requirements fix it.
 It holds only the forward multiplexer and the state evaluation (Group engine, Pipeline).
 The multiplexer takes two levels of the 5.98 ns, which leaves about 17 levels for the evaluation and its wire.
-Its paths miss by 0.260 ns in the final revision's placed layout timed at 8.0 ns, and keep +0.97 ns in the grade's placed layout once synthesis works to the 8.0 ns clock, so the grade leaves the loop as it is.
+Its paths miss by 0.260 ns in the final revision's placed layout timed at 8.0 ns, and keep +0.93 ns in the grade's placed layout once synthesis works to the 8.0 ns clock (run grade-4), so the grade leaves the loop as it is.
 The evaluation reads about 16 bits of the forwarded word, so computing its outcomes ahead for each value, as the lane's merge stage does for three bits, is no remedy here, and a second cycle is not allowed.
 The lane's own one-cycle loop took 3.48 ns before layout (Budgets, under the final revision), which leaves it about 2.5 ns for wire.
 
@@ -1171,7 +1171,7 @@ Five of them count a pulse from each lane in one cycle, and the discard count on
 Synthesized for 9.615 ns, each sum is a ripple carry of about 20 gate levels, about 6.3 ns at ss, which is more than the 5.98 ns that a path between registers has at 8.0 ns before any wire.
 Timed at 8.0 ns, the final revision's placed layout misses on 31 counter bits by up to 0.425 ns.
 
-Synthesized against the grade's 8.0 ns clock, the same RTL maps each sum to a faster adder, and the counters keep +0.817 ns of slack in the grade's placed layout.
+Synthesized against the grade's 8.0 ns clock, the same RTL maps each sum to a faster adder, and the counters keep +0.945 ns of slack in the grade's placed layout (run grade-4).
 The grade therefore keeps the counters as written, and no read rule changes.
 Should a later layout need more, a counter can be split into a low and a high half whose carry into the high half is decoded from an all-ones flag of the low half, which keeps the count exact in every cycle.
 A carry into the high half that is registered instead would make the high half lag by a cycle after each wrap of the low half, so a read in that cycle would return a count 65,536 short, and that form is not used.
@@ -1264,7 +1264,7 @@ Power and IR drop
 
 The kit's Liberty gives the cells and the SRAMs less than 0.5 mW of leakage together, even at ss_100C_1v60, so the recorded power on the workload is taken as dynamic and scaled by 125/104.
 The workload runs the same cycles at 8.0 ns, so its activity per cycle does not change.
-The grade's own repair and RTL changes add cells, so these figures are estimates until the grade's own sign-off run measures them.
+The grade's own repair and RTL changes add cells, so these figures are estimates, which the grade's sign-off run then measured at 289.4 mW in all and 29.8 mW for the clock, with 9.4 mV (0.52%) of IR drop (run grade-5).
 
 .. list-table:: Power and static IR drop on the workload
    :header-rows: 1
@@ -1288,9 +1288,6 @@ The drop of the grid is linear in its currents, so the grade's drop follows from
 The SRAMs' typical view gives them more on the workload (189.0 mW for the 14 macros in run signoff-10, 16.2 mW each at 125 MHz).
 Even with every current scaled by a further 16.2 / 9.6 = 1.69, the drop would stay under 16 mV (0.9%).
 
-Changes against the final revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1298,7 +1295,10 @@ The grade keeps the floorplan of Floorplan, with the base's outline, pins and ma
 The core reset synchronizer is fixed at the centre of the core, in column B's middle channel beside the clock split, where the 104 MHz configurations leave it to the placer beside ``rst_n`` on the north edge.
 From there its output reaches the farthest register through at most about 2.5 mm of buffered wire instead of about 4 mm.
 Timed at 8.0 ns, reset recovery misses on 65 endpoints by up to 0.858 ns in the final revision's placed layout, and with the synchronizer at the pin, the repair after the tree started the grade from -3.05 ns on a reset pin, its 0.6 ns margin included (run grade-1).
-``rst_n`` itself now runs from the north edge to the centre, about 1.6 mm, inside its bound of 8.0 ns.
+``rst_n`` itself now runs from the north edge to the centre, about 1.6 mm, and in mode ``shift`` it reaches every reset pin through the synchronizer's bypass with +0.599 ns of its 8.0 ns bound left at ss (run grade-5).
+
+Changes against the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Changes of the grade by unit
    :header-rows: 1
