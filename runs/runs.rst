@@ -3,6 +3,8 @@ Runs
 
 Each row is a run that decided something.
 Slack is setup at ss_100C_1v60 (worst over both modes from signoff-10 on) with scan flops, 5% OCV and 0.3 ns uncertainty, and hold at the fast corner once the tree exists.
+The grade's runs are at 8.0 ns; those that stopped at GDS give the router's own extraction, which reads a little less wire delay than the sign-off's.
+Runs grade-1 to grade-4 ran from working copies of the commit named, with the RTL and layout changes that the run record lists, which later commits hold.
 Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
@@ -36,4 +38,13 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    rel11-final    bf04cbf  release, FAIL       +1.535    0      +0.089     89        0           0.356       ``runs/release.rst``
    signoff-12     c239ce6  sign-off, OPEN      +1.788    0      +0.097     1         0           0.334       ``runs/release.rst``
    final-4        c239ce6  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/release.rst``
+   final-4-at-8   3c126e9  placed, at 8.0 ns   -1.006    46.67  not timed  not run   not routed  not read    ``runs/speed-grade.rst``
+   grade-0        3c126e9  sign-off, partial   +0.670    0      +0.091     150       0           not read    ``runs/speed-grade.rst``
+   grade-1        3c126e9  GDS, ECO            +0.446    0      +0.081     101       0           not read    ``runs/speed-grade.rst``
+   grade-2        3c126e9  GDS, ECO            +0.686    0      +0.108     140       0           not read    ``runs/speed-grade.rst``
+   grade-3        3c126e9  GDS, ECO            +0.333    0      +0.061     130       0           not read    ``runs/speed-grade.rst``
+   grade-4        3c126e9  GDS, ECO            +0.648    0      +0.105     53        0           not read    ``runs/speed-grade.rst``
+   signoff-13     f3344d5  sign-off, OPEN      +1.788    0      +0.097     1         0           0.334       ``runs/speed-grade.rst``
+   final-5        f3344d5  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/speed-grade.rst``
+   grade-5        f3344d5  sign-off, OPEN      +0.599    0      +0.065     53        0           0.357       ``runs/speed-grade.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
