@@ -306,3 +306,9 @@ scheme = "other"
 modes = ["shift"]
 from = ["ing_*", "fwd_ready", "egr_tready", "ahb_*"]
 reason = "In scan shift the tester holds the functional inputs static; only the scan ports and scan_en are timed in this mode."
+
+[[extra_bench]]
+top = "lookup_queue_tb"
+files = ["$build/src/model/oam_model.sv", "$build/src/tests/lookup_queue_tb.sv"]
+inc = ["$build/src/tb", "$build/src/model"]
+plusargs = ["+seed=1"]
