@@ -81,3 +81,26 @@ Both end SIGNOFF OPEN with the die-area goal alone open, the record check finds 
    SIGNOFF OPEN sanaga_oam_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
    listed: clock-tree-check-final fails and stands in signoff/pending
    check: all passed
+
+Release 1.2 (run rel12-grade)
+=============================
+
+Release 1.2 adds the 125 MHz grade and leaves both revisions as in release 1.1.
+The grade's release run is the sign-off command with ``--release`` on the layout of run grade-5, without a rebuild: ``signoff run signoff/sanaga_oam_125.toml -D build=build/grade -D base=build/base --release -j 8``.
+It ran at commit f3344d5 with that run's recorded figures.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  gatesim      24 of 24 items passed, 1509 s
+   PASS  mutants      2 of 2 items passed, 1802 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.1153e+06 (at most 4.646e+06)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sanaga_oam_125 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+As for both revisions, the die-area goal alone fails at the release bars, and every other check passes, the record check among them.
+A release run counts the locked testbench alone, so its mutant figure is the 75.0% of control mutants of run grade-5 (the bar is 70%); the grade's added testbench, which catches the lookup-queue mutant, counts in ``make signoff`` and CI only.
+The grade's hand-off views (``make handoff REV=grade``) were written from the layout of run grade-5, one corner a session.
+Release 1.2 is delivered with both revisions and the grade not signed off at every target, for the die area, the base's utilization floor and the clock skew.
