@@ -3,7 +3,9 @@
 
 The grade is the final revision closed at 8.000 ns in the base's outline, with the base's pins and macro places (specification, Speed grade).
 Its sign-off configuration is ``sanaga_oam_125`` and you build it with ``REV=grade``.
-Every grade run below ran at eight threads, each in a build folder of its own, and ``make path-classes`` sorted the failing setup paths of its placed layout at ss with ideal clocks.
+Every grade run below ran at eight threads, each in a build folder of its own.
+The placed figures are setup at ss with ideal clocks from the placed-timing script (``flow/placed_timing.tcl``), and the classes come from the script that ``make path-classes`` now runs.
+The build folders of grade-0 to grade-3 were later placed again with grade-4's settings by that target, so only their figures below are kept.
 
 Before any change
 ~~~~~~~~~~~~~~~~~
@@ -67,6 +69,27 @@ The worst path shows the cause of the first class.
    7.700 ^ u_update.sequence_number[13]$_DFFE_PP0P_/CLK, -0.680 library setup time
   -1.006   slack (VIOLATED)
 
+The worst path of each of the other classes, with its number of stages and its largest stage, reads:
+
+.. code-block:: text
+
+   reset recovery      25 stages  u_reset_sync.stage2 -> g_lane[6].u_lane.merge_plan[7]/RESET_B
+                                  0.541  6.811 ^ rebuffer9806/X (buf_2)   arrival 8.867  slack -0.858
+   egr_tready          18 stages  egr_tready -> u_update.egr_tdata[51]
+                                  0.585  5.841 v _12789_/X (or2_4)       arrival 8.066  slack -0.734
+   lanes               27 stages  g_lane[6].u_lane.merge[10] -> u_event_queue.store_count[2]
+                                  1.117  2.675 ^ _11902_/SUM (fa_2)      arrival 7.739  slack -0.719
+   counters            21 stages  u_regs.counter[3][0] -> u_regs.counter[3][31]
+                                  0.902  3.663 v _14362_/COUT (fa_1)     arrival 7.435  slack -0.425
+   engine              25 stages  u_engine.ev_5[25] -> u_engine.result_6[2]
+                                  0.553  2.878 ^ _14885_/X (and3_1)      arrival 7.483  slack -0.260
+   lanes to registers  20 stages  g_lane[3].u_lane.sw_done -> u_regs.ack_rdata[19]
+                                  0.624  6.357 v _13325_/X (a221o_1)     arrival 7.270  slack -0.051
+   register block      20 stages  u_regs.access_addr[5] -> u_regs.ack_rdata[3]
+                                  0.606  5.431 ^ _13015_/X (and3_2)      arrival 7.259  slack -0.043
+
+The counters' sum is a ripple of full adders, about 0.9 ns a carry stage at ss, as synthesized for 9.615 ns.
+
 Fixes and runs
 ~~~~~~~~~~~~~~
 
@@ -116,7 +139,7 @@ It mapped the counters' sums to faster adders, which then kept +0.817 ns, and it
 Each remaining class was then mended at its cause:
 
 - ``fwd_ready`` (grade-1 and grade-4): the sequence number counts each load one cycle later, and the FIFO count, the room flag and the FIFO's write no longer wait for the ready (specification, Forwarding handshake). In grade-3, with the other classes gone, the write enable of the four FIFO places, which took the bypass decision and thereby the ready, showed as the next class, 132 endpoints at -0.371 ns.
-- ``egr_tready`` (grade-3): the egress load and its next beat are computed for both values of the ready, which then only selects. The class came back in grade-1 at -0.047 ns because the 64 data registers spread towards their pins, about 1 ns of wire from their control.
+- ``egr_tready`` (grade-3): the egress load and its next beat are computed for both values of the ready, which then only selects. In grade-1 the class showed again at -0.047 ns (grade-0 had +0.557 ns), because the 64 data registers spread towards their pins, about 1 ns of wire from their control.
 - Reset recovery (grade-3): the reset synchronizer stood beside ``rst_n`` on the north edge, and its farthest register lay about 4 mm away. Fixed at the centre of the core, it reaches every register within about 2.5 mm, and the class has not returned.
 
 The fence of grade-2 was an attempt at the global-route overflow, following the cause that release 1.1 found in the final revision: it left the overflow at column B's top channel where it was (51 tracks) and was taken out.
@@ -246,6 +269,11 @@ After ``fwd_ready``, the first paths between registers in mode func are a lane's
 
 Power scales with the clock as the specification estimated (289.7 mW and 29.6 mW), since the workload runs the same cycles in less time.
 The IR drop includes 9.6 mW for each SRAM and stays far under the 3% limit.
+
+The grade's routed layout (run grade-5) has the final revision's arrangement: the lanes of column A in band 1, the lanes of column B, the arbiter, the engine and the register block in band 2.
+
+.. image:: layout-grade.png
+   :width: 560
 
 Clock tree
 ~~~~~~~~~~
