@@ -104,3 +104,19 @@ As for both revisions, the die-area goal alone fails at the release bars, and ev
 A release run counts the locked testbench alone, so its mutant figure is the 75.0% of control mutants of run grade-5 (the bar is 70%); the grade's added testbench, which catches the lookup-queue mutant, counts in ``make signoff`` and CI only.
 The grade's hand-off views (``make handoff REV=grade``) were written from the layout of run grade-5, one corner a session.
 Release 1.2 is delivered with both revisions and the grade not signed off at every target, for the die area, the base's utilization floor and the clock skew.
+
+A whole ``make signoff`` (without ``--record``) from a clean clone at commit 02234c8, which added the grade's testbench for the lookup queue, repeated all three runs as signoff-14, final-6 and grade-6 in 76 minutes.
+All three end SIGNOFF OPEN with the die-area goal alone open, the record check finds every recorded figure again, and every own check passes apart from the listed utilization floor of the base and the listed clock skew of all three:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam-base (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 1336 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam_125 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   listed: clock-tree-check-grade fails and stands in signoff/pending
+
+The grade's control mutants are 80.0% there, with the added testbench counted.

@@ -48,4 +48,7 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    final-5        f3344d5  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/speed-grade.rst``
    grade-5        f3344d5  sign-off, OPEN      +0.599    0      +0.065     53        0           0.357       ``runs/speed-grade.rst``
    rel12-grade    f3344d5  release, FAIL       +0.599    0      +0.065     53        0           0.357       ``runs/release.rst``
+   signoff-14     02234c8  sign-off, OPEN      +1.788    0      +0.097     1         0           0.334       ``runs/release.rst``
+   final-6        02234c8  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/release.rst``
+   grade-6        02234c8  sign-off, OPEN      +0.599    0      +0.065     53        0           0.357       ``runs/release.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================

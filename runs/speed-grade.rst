@@ -320,4 +320,4 @@ What is open
 - The die-area goal, as in both revisions: the grade keeps the base's outline.
 - The skew of ``clk``: 0.312 ns at ss against 0.25 ns (own check ``clock-tree-check-grade``).
 - The global-route overflow of 53 tracks at column B's top channel, under the 89 of the final revision but not zero; detailed routing is clean.
-- Control mutants: 15 of 20 (75.0%) against 16 of 20 in release 1.1, over the sign-off bar of 14. The mutant that the locked testbench catches at 104 MHz (lane 1's lookup queue taking a record while full and popping, caught by run test=provision) survives at 8.0 ns, because the faster clock moves the software accesses against the frames.
+- Control mutants at a release: 15 of 20 (75.0%) against 16 of 20 in release 1.1, over the bar of 14. The mutant that the locked testbench catches at 104 MHz (lane 1's lookup queue taking a record while full and popping, caught by run test=provision) survives it at 8.0 ns, because the faster clock moves the software accesses against the frames. The grade's added testbench (``tests/lookup_queue_tb.sv``) fills that queue with back-to-back frames while software reads take the lookup slots and checks every frame against the counters; it catches the mutant, and fails with three errors on a copy of the RTL that carries it, so run grade-6 counts 16 of 20 (80.0%). A release run counts the locked testbench alone.
