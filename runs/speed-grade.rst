@@ -142,6 +142,12 @@ Each remaining class was then mended at its cause:
 - ``egr_tready`` (grade-3): the egress load and its next beat are computed for both values of the ready, which then only selects. In grade-1 the class showed again at -0.047 ns (grade-0 had +0.557 ns), because the 64 data registers spread towards their pins, about 1 ns of wire from their control.
 - Reset recovery (grade-3): the reset synchronizer stood beside ``rst_n`` on the north edge, and its farthest register lay about 4 mm away. Fixed at the centre of the core, it reaches every register within about 2.5 mm, and the class has not returned.
 
+Each run went on through routing, because the whole flow takes about 90 s at this size, but a version was judged at its placed timing and at the repair after the tree, and only grade-4, the first whose placed layout met 8.0 ns, with +0.518 ns, was taken to sign-off.
+
+The grade's RTL adds one register (``sequence_owed``) and changes what the FIFO places hold in a cycle in which a record bypasses them, so it is not equal register for register to the final revision's, and the equivalence checker was not run between the two.
+The specification gives the change with its cycle budget, and the locked testbench, which checks the sequence number of every transfer and every record at the ports, passes on the grade at 8.0 ns.
+The grade's netlist is proved equal to the grade's RTL, by the sign-off command's equivalence check and by ``make equivalence-final REV=grade`` in CI.
+
 The fence of grade-2 was an attempt at the global-route overflow, following the cause that release 1.1 found in the final revision: it left the overflow at column B's top channel where it was (51 tracks) and was taken out.
 The overflow of the first four runs moved between 101 and 150 tracks with small changes, and grade-4 came to 53, under the 89 of run final-3.
 The lanes of column B have their logic in band 2, so the read data of PB4 and PB5, whose read ports face column B's top channel, cross that channel's east mouth next to SW0 in every run; that mouth is the one edge that still overflows.
