@@ -24,10 +24,15 @@ ifeq ($(REV),grade)
 ECO_PATCHES += $(sort $(wildcard eco/grade-*.patch))
 SOURCES_NAME := sanaga_oam_125
 SDC_NAME := sanaga_oam_125
+else ifeq ($(REV),final_m1)
+# Metal revision 1 of the final revision: its RTL and bench patches follow the final revision's, and its
+# layout is the final revision's routed layout with the metal ECO applied.
+ECO_PATCHES += $(sort $(wildcard eco/final_m1-*.patch))
+SOURCES_NAME := sanaga_oam_final_m1
 else
 SOURCES_NAME := sanaga_oam_final
 endif
-ifneq ($(filter final grade,$(REV)),)
+ifneq ($(filter final grade final_m1,$(REV)),)
 SRC_DIR := $(BUILD_DIR)/src
 include $(SRC_DIR)/sources.mk
 $(SRC_DIR)/sources.mk: $(ECO_PATCHES) design.json scripts/eco_sources.sh $(shell find rtl tb model tests -type f)
@@ -54,10 +59,11 @@ clean:
 # The final revision and the grade keep the base's pins and macro places: their layouts copy the pin shapes
 # of the base's routed layout, and the floorplan check compares their macros with the base's.
 BASE_DIR := build/base
+FINAL_DIR := build/final
 BASE_FINAL_DEF := $(BASE_DIR)/orfs/results/sky130hd/sanaga_oam/base/6_final.def
-ifneq ($(filter final grade,$(REV)),)
+ifneq ($(filter final grade final_m1,$(REV)),)
 SIGNOFF_CONFIG := signoff/$(SOURCES_NAME).toml
-SIGNOFF_VARS := -D build=$(BUILD_DIR) -D base=$(BASE_DIR)
+SIGNOFF_VARS := -D build=$(BUILD_DIR) -D base=$(BASE_DIR) $(if $(filter final_m1,$(REV)),-D final=$(FINAL_DIR))
 export BASE_DEF := $(abspath $(BASE_FINAL_DEF))
 export CHECK_BASE_DEF := $(abspath $(BASE_FINAL_DEF))
 else

@@ -14,6 +14,7 @@
     "rtl/oam_event_arb.sv",
     "rtl/oam_group_engine.sv",
     "rtl/oam_update.sv",
+    "rtl/oam_revision.sv",
     "rtl/oam_regs.sv",
     "rtl/oam_ahb_bridge.sv",
     "rtl/sanaga_oam.sv"

@@ -1315,6 +1315,111 @@ Changes against the final revision
    * - Layout settings
      - The core reset synchronizer is fixed at the centre of the core (Floorplan of the grade)
 
+Spare cells and metal revisions
+-------------------------------
+
+Every configuration (the base and final revisions and the grade) carries spare cells in its base layers, and takes the revision byte of ``ID`` from tie cells, so that a change after tape-out can be made in the metal layers alone.
+Both are built into the layout by the flow, with no change of function.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in clusters of nine cells, each cluster on two neighbouring rows.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Instance
+     - Cell
+     - Change it serves
+   * - ``inva``, ``invb``
+     - ``sky130_fd_sc_hd__inv_2``
+     - An inverted term, a polarity fix, a buffer of two, a delay on a hold path
+   * - ``nand2``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - An added enable or qualifier, an OR of two inverted terms
+   * - ``nor2``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - An added clear or mask, an AND of two inverted terms, two nor2 and a nand2 make an OR of four
+   * - ``aoi21``
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - A set-or-hold term (next = set OR (state AND NOT clear)), an added term ORed into a data bit
+   * - ``oai21``
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - The dual of the above: a term ANDed into a data bit, a qualified clear
+   * - ``mux2``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - A new select in a read or data path, a hold-or-load of an added register
+   * - ``dff``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - An added status or control bit with the core's asynchronous reset, the flop that the core uses before the scan swap
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - Ties the cluster's inputs; its outputs free a tied input or give a new constant
+
+Drive strength 2 lets a spare gate drive a few hundred micrometres of new wire, since a spare may stand that far from the logic it joins.
+The number of clusters is 2% of the synthesized cells divided by nine, rounded (36 at the base's 16,308 cells, 40 at the final revision's), unless the reach target below needs more.
+
+The flow inserts the clusters after global placement, in its own stage (``flow/spares.tcl``), fixes them, and marks the gates and the tie cell dont_touch; the flop is left free, since the clock tree builder stops on a dont_touch flop.
+Detailed placement, the clock tree and every repair work round them.
+The plan follows the registers of each placed layout:
+
+1. Registers are taken at their places after global placement; one that the placer left over a macro is taken at the nearest edge of the macro's halo, where legalization puts it.
+2. A greedy cover comes first: while any register lies more than 190 um from every cluster, a cluster goes to the register, among those not yet covered within 190 um of the farthest one, that lies next to their centroid, so that no cluster stands over a macro.
+3. The clusters left to reach the 2% count go to the regions of the floorplan (band 1, band 2, and in each column the channels and the two end strips) in proportion to each region's registers, by the largest remainder, and stand at the k-means centres of the region's registers, with its covering clusters held.
+4. Each cluster takes the pair of rows, with free sites next to its centre, that lies nearest to it; the cells pass over the taps in those rows, and the tie cell keeps a free site on each side, as every tie cell does (npc.2).
+
+The target is that every register of the final layout lies at most 200 um from the centre of a cluster, measured in a straight line between cell centres.
+The 10 um between the plan's 190 um and the target allow for the moves of detailed placement.
+The bands would need fewer clusters: the covering count comes from the channels, where the registers beside each macro's port 1 lie up to 680 um from a band along a channel of 100 um, and each channel with registers takes one to four clusters of its own.
+The cover therefore sets the count in every configuration, a little over 2% of the cells.
+
+Inputs, outputs and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate, the mux's data and select, and the flop's clock and data are tied to the ``LO`` output of the cluster's tie cell, on the net ``spareNN_lo``, and the flop's ``RESET_B`` to its ``HI`` output (``spareNN_hi``), so that the flop is held out of reset at a constant 0.
+Taking an input for a change therefore cuts it from the tie net and joins it to the new net, in metal alone.
+Outputs are left open.
+The spare flops are not scan flops and join no scan chain, and no clock net reaches them, so the clock tree and its skew ignore them.
+A flop added by a metal change is therefore not scanned: its state is not loaded or observed by the chains, the faults in its fan-in and fan-out cones that only it observes go untested, and its clock pin joins a leaf net of the tree, whose skew the change must then be timed with.
+
+The spares cost no timing, since nothing connects to them; they only take sites that detailed placement would give to other cells.
+A cluster is 77.6 um2 (about 3,300 um2 for 43 clusters, under 0.2% of the free core) and leaks 0.036 nW at tt_025C_1v80 by the kit's Liberty.
+
+The revision byte
+~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` are the revision byte (``ID`` reads 0x5A0A_0100 in the base revision and 0x5A0A_0200 in the final revision and the grade).
+``oam_regs`` takes the byte from the module ``oam_revision``, whose parameter is the byte's value, and synthesis keeps that module's ports, so each bit comes from a tie cell of its own (``u_regs.u_revision``) and the read multiplexer reads it as a signal.
+Flipping one bit of the revision is then a change of metal at that tie cell: the bit's net leaves the ``LO`` pin for the ``HI`` pin of the same cell, or the reverse.
+Each bit's net has one load, the gate of the read multiplexer that selects ``ID``.
+
+Metal revision 1 of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Metal revision 1 is a change of the final revision made in the metal layers alone, on the spares of its layout.
+It is a drill of the spare cells and the metal-only flow before a change is needed in earnest, and its function is small on purpose.
+It is built and signed off as configuration ``sanaga_oam_final_m1`` (``make ... REV=final_m1``).
+
+.. list-table:: Metal revision 1 against the final revision
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Change
+   * - ``ID``
+     - Reads 0x5A0A_0201: revision byte 0x01
+   * - ``STATUS`` bit 1
+     - ``DROP_SEEN``: set in any cycle in which a frame record or a message is dropped at a full queue, that is every drop that ``CNT_DROPS`` counts; cleared by ``rst_n`` and by a read of ``STATUS`` that gets OKAY, which returns the value before the clear. A drop in the cycle in which that read is served leaves the bit set for the next read.
+
+``DROP_SEEN`` is set by the same step that adds the drops to ``CNT_DROPS``, so a read that finds the counter moved and then reads ``STATUS`` finds the bit set.
+A read of ``STATUS`` is served in the cycle in which ``oam_regs`` ends the access in its decode state and takes the read data for the acknowledgement; a read that is abandoned there, because the request fell, gets no answer and leaves the bit as it is.
+The change adds one register, ``u_regs.drop_seen``, on a spare flop, and it is not scanned (Inputs, outputs and the clock).
+
+The RTL of metal revision 1 is a patch on the final revision's sources (``eco/final_m1-rtl.patch``), and its testbench and reference model a patch on the final revision's bench patch (``eco/final_m1-bench.patch``).
+The layout is the final revision's routed layout with the ECO stage of Metal ECO applied, and nothing else of the final revision changes.
+
 Model checking
 --------------
 

@@ -90,7 +90,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/post_global_place.tcl
+
+# Spare cells: 2% of the synthesized cells in clusters of nine, or more where the reach needs them, planned so
+# that no register lies more than 190 um from a cluster, which leaves 10 um of the specification's 200 um for
+# the moves of detailed placement.
+export SPARE_SHARE = 0.02
+export SPARE_PLAN_REACH_UM ?= 190
+export SPARE_NETLIST = $(SANAGA_NETLIST)
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/port_nets.tcl
 

@@ -179,12 +179,20 @@ module oam_regs
 
   logic [31:0] counter [8];
   logic [31:0] csr_rdata;
+  logic [7:0]  revision;
+
+  // the revision byte, from tie cells in the layout
+  oam_revision #(
+    .VALUE (BLOCK_ID[7:0])
+  ) u_revision (
+    .value (revision)
+  );
 
   // register read
   always_comb begin
     csr_rdata = 32'd0;
     case (csr_index)
-      INDEX_ID:             csr_rdata = BLOCK_ID;
+      INDEX_ID:             csr_rdata = {BLOCK_ID[31:8], revision};
       INDEX_STATUS:         csr_rdata = {20'd0, 4'(NUM_LANES), 7'd0, init_done};
       INDEX_PRESCALE:       csr_rdata = {24'd0, prescale};
       INDEX_WTR_TIME:       csr_rdata = {17'd0, wtr_time};
