@@ -21,6 +21,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The revision byte of ID stays behind the ports of its own module, so that each bit keeps a tie cell of
+# its own and the read multiplexer reads it as a signal.
+set_keep_hierarchy -ports oam_revision
+set_tie_cells -per_port
+
 # design
 set rtl_options [list -top $top]
 foreach parameter $::env(DESIGN_PARAMETERS) {
