@@ -125,7 +125,7 @@ FORCE:
 
 
 .PHONY: handoff
-.PHONY: synth floorplan place place-timing path-classes grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
+.PHONY: synth floorplan place place-timing path-classes grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization spare-check spare-check-fault flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
 
 .PHONY: synthesis
 synthesis: $(SYNTH_NETLIST)
@@ -401,6 +401,30 @@ clock-tree-check:
 
 final-utilization:
 	$(MAKE) --no-print-directory utilization CHECK_LAYOUT=$(FINAL_ODB)
+
+# The spare cells of the final layout against the specification's plan. SPARE_USED lists the cells that a
+# metal revision took; spare-check-fault shows the check failing on the layout less one spare cell and less
+# the cluster nearest the farthest register.
+SPARE_REACH_UM ?= 200
+SPARE_USED ?=
+SPARE_CHECK_ENV = CHECK_LAYOUT=$(FINAL_ODB) SPARE_REACH_UM=$(SPARE_REACH_UM) SPARE_SHARE=$(SPARE_SHARE) \
+	SPARE_NETLIST=$(SANAGA_NETLIST)
+spare-check:
+	mkdir -p $(CHECK_DIR)
+	$(SPARE_CHECK_ENV) SPARE_USED="$(SPARE_USED)" $(PNR_SCRIPT) scripts/spare_check.tcl 2>&1 | tee $(CHECK_DIR)/spare_check.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+spare-check-fault:
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for remove in spare00_mux2 nearest; do \
+		if $(SPARE_CHECK_ENV) SPARE_REMOVE=$$remove $(PNR_SCRIPT) scripts/spare_check.tcl > $(CHECK_DIR)/spare_check_$$remove.log 2>&1; then \
+			echo "spare check fault: the check passed with $$remove removed"; status=1; \
+		else \
+			grep "spare check: FAIL " $(CHECK_DIR)/spare_check_$$remove.log || { echo "spare check fault: no failure line with $$remove removed"; status=1; }; \
+		fi; \
+	done; \
+	exit $$status
 
 # Remove what the flow and the checks built, and keep the sign-off runs.
 flow-clean-all:
