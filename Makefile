@@ -42,6 +42,15 @@ else
 sources:
 endif
 
+# The layout of a metal revision is the final revision's with the metal ECO applied, and its spares in use
+# are listed by the spare check.
+ifeq ($(REV),final_m1)
+LAYOUT_GOAL := metal
+export SPARE_USED := metal revision 1
+else
+LAYOUT_GOAL := final
+endif
+
 include flow/flow.mk
 include model/model.mk
 
@@ -79,23 +88,24 @@ SIGNOFF_FLAGS ?=
 # sign-off command whole on each into a folder of its own, then the project's own checks. Every check runs,
 # and the target fails if any fails that signoff/pending does not list.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/full
-OWN_CHECKS := scan-shift reset-x port-skew clock-tree-check final-utilization floorplan-check
+OWN_CHECKS := scan-shift reset-x port-skew clock-tree-check final-utilization floorplan-check spare-check
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-revision REV=base || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REV=final || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REV=grade || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REV=final_m1 || status=1; \
 	exit $$status
 
 signoff-revision: sources
 	$(MAKE) --no-print-directory flow-clean-all
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory $(LAYOUT_GOAL)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 		|| { echo "signoff: the sign-off command failed on $(REV)"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $(REV) $$check"; \
-		key=$${check#final-}$(if $(filter final grade,$(REV)),-$(REV)); \
+		key=$${check#final-}$(if $(filter final grade final_m1,$(REV)),-$(REV)); \
 		scripts/listed.sh $$key $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(FINAL_ODB) \
 			CLOCK_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics \
 			|| { echo "signoff: $(REV) $$check FAILED"; status=1; }; \

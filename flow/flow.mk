@@ -125,7 +125,7 @@ FORCE:
 
 
 .PHONY: handoff
-.PHONY: synth floorplan place place-timing path-classes grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization spare-check spare-check-fault flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
+.PHONY: synth floorplan place place-timing path-classes grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization spare-check spare-check-fault metal flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
 
 .PHONY: synthesis
 synthesis: $(SYNTH_NETLIST)
@@ -306,6 +306,46 @@ final: eco
 
 gds: final
 
+# Metal ECO: a metal revision made on the spares of the final revision's routed layout. The start layout's
+# nets are searched for the functions that the revision taps, the ECO rewires spares and the revision byte's
+# tie cells and routes the touched nets on the lower layers, and the stock final report and GDS merge follow.
+METAL_START_DIR ?= build/final/orfs/results/sky130hd/sanaga_oam/base
+METAL_START_REPORTS ?= build/final/orfs/reports/sky130hd/sanaga_oam/base
+METAL_ECO_GATES ?= eco/final_m1-eco.tcl
+METAL_ECO_TARGETS ?= eco/final_m1-nets.json
+export METAL_ECO_HELD_LAYERS ?= met4 via3 met5 via4
+export METAL_ECO_BOTTOM_LAYER ?= met1
+export METAL_ECO_TOP_LAYER ?= met3
+METAL_INPUTS = $(METAL_START_DIR)/6_final.odb $(METAL_START_DIR)/6_final.v $(METAL_START_DIR)/6_final.sdc \
+	$(METAL_START_DIR)/5_route.sdc $(METAL_ECO_GATES) $(METAL_ECO_TARGETS) flow/metal_eco.tcl flow/metal_route.tcl \
+	flow/metal_assemble.tcl scripts/net_functions.py scripts/def_splice.py \
+	flow/gds_pins.py $(SYNTH_NETLIST) $(call stage_inputs,final)
+.PHONY: metal
+metal: $(SYNTH_NETLIST) $(FLOW_SDC) views
+	$(call stage_manifest,metal,$(METAL_INPUTS),$(FINAL_GDS) $(FINAL_DEF) $(RESULTS)/6_final.v $(RESULTS)/6_final.odb,\
+		$(LAYOUT_SETTINGS) METAL_ECO_HELD_LAYERS METAL_ECO_BOTTOM_LAYER METAL_ECO_TOP_LAYER)
+	$(call stage_check,metal) || { test $$? -eq 1 && \
+		rm -rf $(RESULTS) $(REPORTS) $(LOGS) && mkdir -p $(RESULTS) $(REPORTS) $(LOGS) && \
+		cp $(METAL_START_DIR)/6_final.odb $(RESULTS)/6_0_start.odb && \
+		cp $(METAL_START_DIR)/6_final.sdc $(RESULTS)/6_0_start.sdc && \
+		cp $(METAL_START_DIR)/5_route.sdc $(RESULTS)/5_route.sdc && \
+		cp $(METAL_START_REPORTS)/scan_chains.rpt $(REPORTS)/scan_chains.rpt && \
+		python3 scripts/net_functions.py $(METAL_START_DIR)/6_final.v $(SLOW_STDCELL_LIB) $(METAL_ECO_TARGETS) \
+			--out $(REPORTS)/metal_nets.json --tcl $(REPORTS)/metal_nets.tcl > $(REPORTS)/metal_nets.log && \
+		METAL_ECO_GATES=$(abspath $(METAL_ECO_GATES)) METAL_ECO_NETS=$(abspath $(REPORTS)/metal_nets.tcl) \
+			$(STAGE_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_0_metal_eco && \
+		$(STAGE_MAKE) run RUN_SCRIPT=$(abspath flow/metal_route.tcl) RUN_LOG_NAME_STEM=6_0_metal_route && \
+		python3 scripts/def_splice.py $(RESULTS)/6_0_patched.def $(RESULTS)/6_0_routed.def $(RESULTS)/6_0_touched.txt \
+			$(RESULTS)/6_0_spliced.def && \
+		$(STAGE_MAKE) run RUN_SCRIPT=$(abspath flow/metal_assemble.tcl) RUN_LOG_NAME_STEM=6_0_metal_assemble && \
+		test -e $(RESULTS)/6_1_fill.odb && \
+		cp $(RESULTS)/6_0_start.sdc $(RESULTS)/6_1_fill.sdc && \
+		$(STAGE_MAKE) do-6_final.sdc && \
+		$(STAGE_MAKE) do-6_report && \
+		$(STAGE_MAKE) do-gds && \
+		GDS_FILE=$(FINAL_GDS) klayout -zz -r flow/gds_pins.py && \
+		$(call stage_commit,metal); }
+
 # Hand-off views: the abstract LEF and a Liberty timing view for each corner, beside the final GDS, netlist,
 # SPEF and SDC.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -313,7 +353,7 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RC_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RC_RULES_tt_025C_1v80 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-handoff: final
+handoff: $(or $(LAYOUT_GOAL),final)
 	test -r $(SIGNOFF_OUT)/report.json || { echo "handoff: no sign-off run in $(SIGNOFF_OUT); run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/timing $(HANDOFF_DIR)/ir
 	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_DIR)/
