@@ -28,6 +28,7 @@ CORE_MARGIN ?= 20
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
 	$(shell awk 'BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN) }')
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 
 # macros
