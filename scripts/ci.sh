@@ -33,6 +33,10 @@ step flow make final THREADS="$threads"
 # constraints and taps on the placed layout
 step early make early THREADS="$threads"
 
+# the spare cells against their plan, and the check failing on a layout without some of them
+step spares make spare-check THREADS="$threads"
+step spares-fault make spare-check-fault THREADS="$threads"
+
 # the final netlist against the RTL
 step equivalence make equivalence-final THREADS="$threads"
 
@@ -52,6 +56,7 @@ step sources-final make sources REV=final
 step function-final signoff run signoff/sanaga_oam_final.toml --only lock,design,bench,coverage,mutants --out build/ci/function-final
 step flow-final make final REV=final THREADS="$threads"
 step early-final make early REV=final THREADS="$threads"
+step spares-final make spare-check REV=final THREADS="$threads"
 step equivalence-final make equivalence-final REV=final THREADS="$threads"
 step floorplan-final make floorplan-check REV=final THREADS="$threads"
 step utilization-final scripts/listed.sh utilization-final make final-utilization REV=final THREADS="$threads"
@@ -63,11 +68,21 @@ step sources-grade make sources REV=grade
 step function-grade signoff run signoff/sanaga_oam_125.toml --only lock,design,bench,coverage,mutants --out build/ci/function-grade
 step flow-grade make final REV=grade THREADS="$threads"
 step early-grade make early REV=grade THREADS="$threads"
+step spares-grade make spare-check REV=grade THREADS="$threads"
 step equivalence-grade make equivalence-final REV=grade THREADS="$threads"
 step floorplan-grade make floorplan-check REV=grade THREADS="$threads"
 step utilization-grade scripts/listed.sh utilization-grade make final-utilization REV=grade THREADS="$threads"
 step layout-grade signoff run signoff/sanaga_oam_125.toml --only lock,macros,grid,routing,antenna,parasitics,slack,electrical,constrained,exceptions,sdc,frozen --out build/ci/layout-grade
 step clock-tree-grade scripts/listed.sh clock-tree-check-grade make clock-tree-check REV=grade THREADS="$threads" CLOCK_PARASITICS="$PWD/build/ci/layout-grade/parasitics"
+
+# Metal revision 1 of the final revision: its sources and bench, the metal ECO on the final revision's
+# routed layout, the frozen base layers and upper metals, equivalence with its synthesized RTL, the RTL
+# check, and its spares in use
+step sources-m1 make sources REV=final_m1
+step function-m1 signoff run signoff/sanaga_oam_final_m1.toml --only lock,design,bench,coverage,mutants --out build/ci/function-m1
+step metal-m1 make metal REV=final_m1 THREADS="$threads"
+step eco-m1 signoff run signoff/sanaga_oam_final_m1.toml --only lock,frozen,equiv,rtl,structure,routing,antenna --out build/ci/eco-m1
+step spares-m1 make spare-check REV=final_m1 THREADS="$threads"
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
