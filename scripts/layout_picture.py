@@ -55,6 +55,42 @@ for inst in top.each_inst():
     area[y][x] += width * height
 print(f"picture: {len(macros)} macros, {cells} standard cells in {columns} x {rows} bins of {BIN_UM:.0f} um")
 
+# Optional marks: clusters of instances whose names PICTURE_MARK matches, grouped by the name before the first
+# underscore, and the routed wires of the nets listed in the file PICTURE_NETS.
+with open(os.environ["PICTURE_DEF"]) as text:
+    def_text = text.read() if ("PICTURE_MARK" in os.environ or "PICTURE_NETS" in os.environ) else ""
+units = 1000.0
+match = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
+if match:
+    units = float(match.group(1))
+marks = {}
+if "PICTURE_MARK" in os.environ:
+    pattern = re.compile(os.environ["PICTURE_MARK"])
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", def_text, re.M):
+        if pattern.match(name):
+            group = name.split("_")[0]
+            marks.setdefault(group, []).append((float(x) / units, float(y) / units))
+    print(f"picture: {len(marks)} marked groups")
+segments = []
+if "PICTURE_NETS" in os.environ:
+    with open(os.environ["PICTURE_NETS"]) as names:
+        wanted = {line.strip() for line in names if line.strip()}
+    start = def_text.index("\nNETS ")
+    for entry in re.split(r"(?m)^(?=\s*- )", def_text[start:def_text.index("\nEND NETS", start)]):
+        fields = entry.split()
+        if len(fields) < 2 or fields[0] != "-" or fields[1].replace("\\", "") not in wanted:
+            continue
+        for path in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", path)
+            last = None
+            for x, y in points:
+                x = last[0] if x == "*" else float(x) / units
+                y = last[1] if y == "*" else float(y) / units
+                if last is not None and (x, y) != last:
+                    segments.append((last, (x, y)))
+                last = (x, y)
+    print(f"picture: {len(segments)} wire segments of {len(wanted)} nets")
+
 # Draw a fresh layout: the die outline, one layer for the macros and one for each density shade.
 picture = pya.Layout()
 picture.dbu = dbu
@@ -65,6 +101,17 @@ shade_layers = [picture.layer(10 + index, 0) for index in range(len(SHADES))]
 cell.shapes(outline_layer).insert(die)
 for box in macros:
     cell.shapes(macro_layer).insert(box)
+mark_layer = picture.layer(3, 0)
+wire_layer = picture.layer(4, 0)
+mark_half = float(os.environ.get("PICTURE_MARK_UM", "24")) / 2
+for points in marks.values():
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    cell.shapes(mark_layer).insert(pya.DBox(x - mark_half, y - mark_half, x + mark_half, y + mark_half).to_itype(dbu))
+wire_half = float(os.environ.get("PICTURE_WIRE_UM", "1.5")) / 2
+for (x0, y0), (x1, y1) in segments:
+    box = pya.DBox(min(x0, x1) - wire_half, min(y0, y1) - wire_half, max(x0, x1) + wire_half, max(y0, y1) + wire_half)
+    cell.shapes(wire_layer).insert(box.to_itype(dbu))
 bin_dbu = int(round(BIN_UM / dbu))
 for y in range(rows):
     for x in range(columns):
@@ -102,8 +149,14 @@ view.clear_layers()
 for number, (_, colour) in enumerate(SHADES):
     show(10 + number, colour, colour, 0)
 show(2, MACRO_COLOR, "#1f3560", 0)
+show(3, "#10a040", "#0a6028", 0)
+show(4, "#d01070", "#d01070", 0)
 show(1, "#ffffff", "#000000", 1)
 view.max_hier()
-view.zoom_box(die.to_dtype(dbu).enlarged(20.0, 20.0))
+window = die.to_dtype(dbu).enlarged(20.0, 20.0)
+if "PICTURE_WINDOW" in os.environ:
+    x0, y0, x1, y1 = (float(value) for value in os.environ["PICTURE_WINDOW"].split())
+    window = pya.DBox(x0, y0, x1, y1)
+view.zoom_box(window)
 view.save_image(os.environ["PICTURE_PNG"], WIDTH, HEIGHT)
 print(f"picture: wrote {os.environ['PICTURE_PNG']} at {WIDTH} x {HEIGHT} px")
