@@ -321,3 +321,100 @@ It worked the forwarding handshake through a load just after reset, loads in con
      - ``egr_tready`` decides more registers than ``fwd_ready`` (78 against 41), and the message count and ``message_room`` were not said to be built like ``update_room``
      - The egress load and its next beat are now computed for both values of the ready; the message count and room keep the selected load in a 3-bit sum, which the placed layout times with room, and the section says so
      - ``make path-classes`` on the grade's placed layout, and the locked testbench at 8.0 ns
+
+Review of the spare cells and metal revisions
+---------------------------------------------
+
+The specification's section Spare cells and metal revisions was reviewed in the same way before the layouts were signed off, from the requirements, the floorplan, the test modes and the register map alone.
+The review recomputed the cluster's area, the 2% counts of each configuration and the three ``ID`` values, and worked the set and clear of ``DROP_SEEN`` through a drop and a read in the same cycle, and found them sound.
+It did not check the kit's cell sizes or leakage, which it was not given.
+
+.. list-table:: Findings of the spare cell review
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - low
+     - The section said the spare flop is held at a constant 0, but with ``RESET_B`` held inactive and clock and data tied low its output is unknown from power-up
+     - The text now says that the output is unknown and unread; the reset is held inactive as the plan sets, since a change that takes the flop rewires its reset anyway
+     - ``make spare-check`` (the flop's pins on its cluster's tie nets, its output open)
+   * - S2
+     - medium
+     - Test modes said that every flop is a scan flop, while every configuration carries unscanned spare flops and metal revision 1 adds an unscanned register
+     - Test modes now excepts the spare flops and a flop that a metal revision takes, and the section gives what that costs in test
+     - The scan shift check on every final netlist (the chains are the function's flops alone)
+   * - S3
+     - low
+     - The reason given for leaving the spare flop free of dont_touch did not hold, since no clock reaches it, and an unclocked spare flop might fail the sign-off's constraint checks
+     - The reason stands: the clock tree builder stops on any dont_touch flop, whether or not it is clocked. The sign-off's constraint and clock checks pass with the spare flops present
+     - The constrained and clocks checks of each configuration's sign-off run
+   * - S4
+     - medium
+     - The clock of a flop added by a metal change had no rule, and a leaf behind a clock gate or a long branch could break the skew target
+     - The section requires an ungated leaf of ``clk`` that already clocks registers of the same unit; metal revision 1 takes the leaf of ``u_regs.drop_step[0]`` at about 0.1 mm
+     - ``make clock-tree-check`` on metal revision 1's layout, and the slack and clocks checks of its sign-off run
+   * - S5
+     - medium
+     - The reset net of an added flop was not named, nor its recovery and removal timing, nor what ``hresetn`` does to the bit
+     - The section names the reset net of the unit's registers behind the synchronizer and its bypass, and says that ``hresetn`` alone leaves ``DROP_SEEN`` as it is
+     - Recovery and removal in the slack check of metal revision 1's sign-off run; the testbench's ``hresetn`` case
+   * - S6
+     - high
+     - One cluster cannot hold metal revision 1, and the decode terms that it needs might not survive synthesis as nets
+     - The section gives the change gate by gate (Metal ECO): 13 spares from two clusters, and the terms are found in the final netlist by simulation, not by name
+     - The metal ECO stage's report; equivalence of metal revision 1's layout with its synthesized RTL
+   * - S7
+     - medium
+     - The count rule named no configuration, left the cell count and the rounding undefined and named no check
+     - The rule is the larger of the 2% count (standard cells of the synthesized netlist over nine, rounded) and the cover, with a table for each configuration; ``make spare-check`` holds each routed layout to it
+     - ``make spare-check`` on every configuration, and ``make spare-check-fault``, which fails without a spare cell or a cluster
+   * - S8
+     - medium
+     - Where a cluster may stand was not said, and the claim that the spares cost no timing rested on nothing
+     - The section says where clusters stand (outside the halos and fixed cells, and in the channels where the port-1 capture registers need them) and gives the change in slack against release 1.2 as measured
+     - The run record of this release (slack at each corner against release 1.2)
+   * - S9
+     - medium
+     - The cost of using a spare (its stage and wire) and the paths that cannot take one were not given, and leakage only at tt
+     - The section gives the cost of a spare 200 um away, names the half-cycle SRAM reads as paths that cannot take one, and gives leakage at ss too
+     - The timing of metal revision 1's changed paths in its run record
+   * - S10
+     - medium
+     - "Metal only" was not defined: which masks may change, how the base layers are proved unchanged
+     - The section lists the masks that change (``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``) and the held ones, which the sign-off configuration's ``[frozen]`` table holds with the base layers
+     - The frozen check of metal revision 1's sign-off run, and ``scripts/gds_layer_diff.py`` on the two GDS files
+   * - S11
+     - medium
+     - ``DROP_SEEN`` was tied to internal cycles that a testbench cannot see
+     - The interface guide now defines the bit at the ports: set with ``CNT_DROPS``, and a read returns 1 exactly when the counter has moved since the last clearing read
+     - The testbench's ``drop_seen`` part and the reference model's check of bit 1 against the counter on every ``STATUS`` read
+   * - S12
+     - low
+     - A read that the core serves but whose answer ``hresetn`` cuts off clears the bit without software seeing it
+     - Accepted and documented, as for every access that ``hresetn`` cuts short (interface guide, Metal revision 1)
+     - The testbench's sweep of ``hresetn`` cuts over a ``STATUS`` read
+   * - S13
+     - low
+     - The interface guide had no rows for metal revision 1, did not warn that every ``STATUS`` read clears the bit, and gave ``STATUS`` a reset value of 0x1 where bits 11:8 hold ``NUM_LANES``
+     - The guide has a section for metal revision 1 with both registers and the warning, and ``STATUS`` resets to 0x800
+     - The testbench's register checks
+   * - S14
+     - low
+     - The final revision and the grade share revision byte 0x00, and the revision's tie cells were neither kept nor named, so the flow's tie repair could replace them
+     - The tie cells are named by bit and kept dont_touch at the floorplan; the grade keeps the final revision's ``ID``, since it has the same function, and the section says that software tells them apart by the clock
+     - ``make metal REV=final_m1``, which finds ``u_regs.u_revision.tie0`` by name
+   * - S15
+     - low
+     - Metal revision 1 was called a drill, which sits badly with a requirement that every cell serve the function, and the utilization rule did not say whether spares count
+     - The section gives the flag's use to software beside its purpose as a drill; the spares are standard cells and count in the utilization
+     - The utilization check of each configuration
+
+The testbench of metal revision 1 was written from the specification by an engineer who had not written its RTL.
+It found one gap that stays open: a copy of the RTL in which the clear ignores whether the request was abandoned passes the testbench.
+From the ports, a ``STATUS`` read cut by ``hresetn`` may or may not have been performed, and the cut at which an abandoned read would differ is one clock cycle wide and not defined at the ports, so no test from the specification alone tells the two apart.
+The testbench also judges bit 1 from the counter reads around each ``STATUS`` read, not from the cycle of the drop, so a test that never reads ``CNT_DROPS`` checks the bit only through the ``STATUS`` read that each counter check adds.

@@ -194,7 +194,7 @@ Reserved bits read 0 and ignore writes.
    Address  Name                Type  Reset        Contents
    =======  ==================  ====  ===========  =================================================================
    0x0000   ``ID``              RO    0x5A0A_0100  Block identifier and revision
-   0x0004   ``STATUS``          RO    0x1          Bit 0: initialization done; bits 11:8: ``NUM_LANES``
+   0x0004   ``STATUS``          RO    0x800        Bit 0: initialization done; bits 11:8: ``NUM_LANES``
    0x0008   ``PRESCALE``        RW    104          Bits 7:0: cycles per microsecond tick (0 acts as 1)
    0x000C   ``WTR_TIME``        RW    2841         Bits 14:0: wait-to-restore in units of 32 timer passes (105.6 ms)
    0x0010   ``REFRESH_PASSES``  RW    1515         Bits 11:0: timer passes between refreshes (0 acts as 1)
@@ -561,3 +561,28 @@ A testbench of the final revision checks at least the following, beside every ch
 - Meetings: every case under Where fault requests meet, with the fault message placed in each read cycle from four before to four after the sweep read and the path-entry write of the same entry.
 - Resets: ``rst_n`` asserted in each beat of a fault message, alone and together with ``hresetn``, at the minimum length and from a random state, is followed by initialization that ends every condition. The tail of a message placed in each of the first four cycles after ``rst_n`` rises adds nothing when all its beats fall on the first two edges and one count in ``CNT_DISCARDS`` otherwise. ``hresetn`` alone in the middle of fault traffic leaves every condition, group and counter as the same run without it would, apart from the AHB access that it cuts short. A fault message right after initialization ends, and one whose first beat is in the first cycle after ``hresetn`` rises, are taken.
 - Load: back-to-back two-beat fault messages to one lane at one beat per cycle keep ``CNT_SWEEPS`` advancing once every 1,024 cycles and drop no record.
+
+Metal revision 1 (final revision)
+---------------------------------
+
+Metal revision 1 is the final revision with two registers changed in the metal layers, and everything else in this guide as for the final revision.
+Its ports, pins and timing views are those of the final revision.
+
+.. table:: Registers of metal revision 1
+
+   =======  ==========  ====  ===========  ==================================================================================
+   Address  Name        Type  Reset        Contents
+   =======  ==========  ====  ===========  ==================================================================================
+   0x0000   ``ID``      RO    0x5A0A_0201  Block identifier and revision (metal revision 1 of the final revision)
+   0x0004   ``STATUS``  RO    0x800        Bit 0: initialization done; bit 1: ``DROP_SEEN``, cleared by a read; bits 11:8: ``NUM_LANES``
+   =======  ==========  ====  ===========  ==================================================================================
+
+``DROP_SEEN`` is set when a frame record or a message is dropped at a full queue, that is by every drop that ``CNT_DROPS`` counts, and it is set at the same clock edge that adds the drop to ``CNT_DROPS``.
+A word read of ``STATUS`` that gets OKAY returns the bit and clears it, and ``rst_n`` clears it too.
+A drop counted in the cycle in which the core serves that read leaves the bit set for the next read, so no drop is lost between two reads.
+A read that gets ERROR leaves the bit as it is, and so does ``hresetn`` alone.
+A read that ``hresetn`` cuts short may or may not have cleared the bit, as it may or may not have been performed.
+So a read of ``STATUS`` returns 1 in bit 1 exactly when ``CNT_DROPS`` has moved since the last read that cleared the bit, within the lag of the counters.
+
+Every read of ``STATUS`` clears the bit, the polls for initialization done included.
+Software that watches drops through the bit should therefore read ``STATUS`` in one place only, or read ``CNT_DROPS`` instead.

@@ -586,7 +586,8 @@ The clock gates' own clock pins lead their registers by the gate's delay and the
 Test modes
 ----------
 
-Every flop is a scan flop, in 16 chains that never mix ``clk`` and ``hclk`` and never end on a synchronizer's first stage.
+Every flop of the function is a scan flop, in 16 chains that never mix ``clk`` and ``hclk`` and never end on a synchronizer's first stage.
+The spare flops and a flop that a metal revision adds on one are not scanned (Spare cells and metal revisions).
 The chains are stitched by placement.
 In mode ``shift`` both clocks run at 25 MHz, ``scan_en`` is timed as an input, and ``test_mode`` bypasses the reset synchronizer.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
@@ -1318,8 +1319,8 @@ Changes against the final revision
 Spare cells and metal revisions
 -------------------------------
 
-Every configuration (the base and final revisions and the grade) carries spare cells in its base layers, and takes the revision byte of ``ID`` from tie cells, so that a change after tape-out can be made in the metal layers alone.
-Both are built into the layout by the flow, with no change of function.
+Every configuration (the base and final revisions and the grade) carries spare cells in its base layers and takes the revision byte of ``ID`` from tie cells, so that a change after tape-out can be made in the metal layers alone.
+Both are added by the flow and change no function.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1335,72 +1336,102 @@ The spares stand in clusters of nine cells, each cluster on two neighbouring row
      - Change it serves
    * - ``inva``, ``invb``
      - ``sky130_fd_sc_hd__inv_2``
-     - An inverted term, a polarity fix, a buffer of two, a delay on a hold path
+     - An inverted term, a polarity fix, a buffer of two
    * - ``nand2``
      - ``sky130_fd_sc_hd__nand2_2``
      - An added enable or qualifier, an OR of two inverted terms
    * - ``nor2``
      - ``sky130_fd_sc_hd__nor2_2``
-     - An added clear or mask, an AND of two inverted terms, two nor2 and a nand2 make an OR of four
+     - An added clear or mask, an AND of two inverted terms
    * - ``aoi21``
      - ``sky130_fd_sc_hd__a21oi_2``
-     - A set-or-hold term (next = set OR (state AND NOT clear)), an added term ORed into a data bit
+     - A set-or-hold term (next = set OR (state AND NOT clear)), a term ORed into a data bit
    * - ``oai21``
      - ``sky130_fd_sc_hd__o21ai_2``
-     - The dual of the above: a term ANDed into a data bit, a qualified clear
+     - A term ANDed into a data bit, a qualified clear; with ``A2`` left tied low it is a second NAND
    * - ``mux2``
      - ``sky130_fd_sc_hd__mux2_2``
-     - A new select in a read or data path, a hold-or-load of an added register
+     - A new select in a read or data path; with one data input left tied low it is an AND with one input inverted or not
    * - ``dff``
      - ``sky130_fd_sc_hd__dfrtp_1``
-     - An added status or control bit with the core's asynchronous reset, the flop that the core uses before the scan swap
+     - An added status or control bit with the core's asynchronous reset (the flop that the core uses before the scan swap)
    * - ``tie``
      - ``sky130_fd_sc_hd__conb_1``
-     - Ties the cluster's inputs; its outputs free a tied input or give a new constant
+     - Ties the cluster's inputs; its outputs give a new constant
 
-Drive strength 2 lets a spare gate drive a few hundred micrometres of new wire, since a spare may stand that far from the logic it joins.
-The number of clusters is 2% of the synthesized cells divided by nine, rounded (36 at the base's 16,308 cells, 40 at the final revision's), unless the reach target below needs more.
+Drive strength 2 lets a spare gate drive a few hundred micrometres of new wire, since a spare can stand that far from the logic it joins.
+A change that needs more gates of one kind than a cluster holds takes them from the next clusters, and an OR of four, for example, takes two NOR gates and a NAND gate from two clusters.
 
-The flow inserts the clusters after global placement, in its own stage (``flow/spares.tcl``), fixes them, and marks the gates and the tie cell dont_touch; the flop is left free, since the clock tree builder stops on a dont_touch flop.
-Detailed placement, the clock tree and every repair work round them.
+The number of clusters is the larger of two counts.
+The first is 2% of the standard cells of the synthesized netlist, divided by nine and rounded to the nearest integer.
+The second is the number of clusters that the plan below needs to bring every register within reach.
+The spares are standard cells, so they count in the utilization like every other cell.
+
+.. table:: Spare clusters of each configuration (routed layouts of the sign-off runs)
+
+   =============  ================  ==========  =============  ========  ===============  ================
+   Configuration  Synthesized       2% count    Placed         Cells     Share            Farthest
+                  cells                         clusters                                  register (um)
+   =============  ================  ==========  =============  ========  ===============  ================
+   Base           16,308            36          38             342       2.10%            183.3
+   Final          18,184            40          40             360       1.98%            188.0
+   Grade          18,276            41          41             369       2.02%            191.8
+   =============  ================  ==========  =============  ========  ===============  ================
+
+The flow inserts the clusters after global placement, in a stage of its own (``flow/spares.tcl``), fixes them, and marks the gates, the tie cell and the tie nets dont_touch.
+The flop is left free, since the clock tree builder stops on a dont_touch flop, and nothing else touches it because no clock or signal net reaches it.
+Detailed placement, the clock tree and every repair work round the clusters.
 The plan follows the registers of each placed layout:
 
-1. Registers are taken at their places after global placement; one that the placer left over a macro is taken at the nearest edge of the macro's halo, where legalization puts it.
-2. A greedy cover comes first: while any register lies more than 190 um from every cluster, a cluster goes to the register, among those not yet covered within 190 um of the farthest one, that lies next to their centroid, so that no cluster stands over a macro.
-3. The clusters left to reach the 2% count go to the regions of the floorplan (band 1, band 2, and in each column the channels and the two end strips) in proportion to each region's registers, by the largest remainder, and stand at the k-means centres of the region's registers, with its covering clusters held.
-4. Each cluster takes the pair of rows, with free sites next to its centre, that lies nearest to it; the cells pass over the taps in those rows, and the tie cell keeps a free site on each side, as every tie cell does (npc.2).
+1. Registers are taken at their places after global placement. A register that the placer left over a macro is taken at the nearest edge of the macro's halo, where legalization puts it.
+2. A greedy cover comes first. While any register lies more than 190 um from every planned cluster, a cluster goes to the register, among those not yet covered that lie within 190 um of the farthest one, that stands nearest to their centroid, so that no cluster stands over a macro.
+3. Clusters left to reach the 2% count go to the regions of the floorplan (band 1, band 2, and in each column the channels and the two end strips) in proportion to each region's registers, by the largest remainder, and stand at the k-means centres of the region's registers with its covering clusters held.
+4. Each cluster takes the pair of rows with free sites that lies nearest to its centre. Its cells pass over the taps in those rows, stay out of the macro halos and off every fixed cell, and the tie cell keeps a free site on each side (npc.2). Clusters may stand in the soft-blocked channels, where the capture registers of each macro's port 1 are, since those registers need spares within reach too.
 
-The target is that every register of the final layout lies at most 200 um from the centre of a cluster, measured in a straight line between cell centres.
-The 10 um between the plan's 190 um and the target allow for the moves of detailed placement.
-The bands would need fewer clusters: the covering count comes from the channels, where the registers beside each macro's port 1 lie up to 680 um from a band along a channel of 100 um, and each channel with registers takes one to four clusters of its own.
-The cover therefore sets the count in every configuration, a little over 2% of the cells.
+The target is that every register of the routed layout lies at most 200 um from the centre of a cluster, in a straight line between cell centres.
+The 10 um between the plan's 190 um and the target allows for the moves of detailed placement.
+The bands alone would need few clusters, because the count follows the channels.
+The port-1 capture registers stand along the channels, up to 680 um from a band in columns A and C, so each channel with such registers takes one to four clusters of its own, and the cover gives 31 to 38 clusters where the bands would need about 15.
+``make spare-check`` holds each routed layout to these rules: every cluster complete and fixed, inputs on its tie nets, outputs open, the count, and the reach.
 
 Inputs, outputs and the clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every input of a spare gate, the mux's data and select, and the flop's clock and data are tied to the ``LO`` output of the cluster's tie cell, on the net ``spareNN_lo``, and the flop's ``RESET_B`` to its ``HI`` output (``spareNN_hi``), so that the flop is held out of reset at a constant 0.
-Taking an input for a change therefore cuts it from the tie net and joins it to the new net, in metal alone.
+Every input of a spare gate, the mux's data and select, and the flop's clock and data are tied to the ``LO`` output of the cluster's tie cell, on the net ``spareNN_lo``.
+The flop's ``RESET_B`` is tied to the ``HI`` output (``spareNN_hi``), so that the flop is held out of reset.
+Its output is then unknown, and nothing reads it.
+Taking an input for a change cuts it from the tie net and joins it to the new net, in metal alone.
 Outputs are left open.
-The spare flops are not scan flops and join no scan chain, and no clock net reaches them, so the clock tree and its skew ignore them.
-A flop added by a metal change is therefore not scanned: its state is not loaded or observed by the chains, the faults in its fan-in and fan-out cones that only it observes go untested, and its clock pin joins a leaf net of the tree, whose skew the change must then be timed with.
 
-The spares cost no timing, since nothing connects to them; they only take sites that detailed placement would give to other cells.
-A cluster is 77.6 um2 (about 3,300 um2 for 43 clusters, under 0.2% of the free core) and leaks 0.036 nW at tt_025C_1v80 by the kit's Liberty.
+The spare flops are not scan flops and join no scan chain, and no clock net reaches them, so the clock tree and its skew ignore them.
+Every flop of the function stays a scan flop (Test modes), but a flop added by a metal change is not scanned.
+Its state is then neither loaded nor observed by the chains, so a fault that only it would observe goes untested, and a fault on its own output is seen only through the logic that reads it.
+Its clock pin joins an ungated leaf net of ``clk`` that already clocks registers of the same unit, and its reset pin the net that resets those registers, behind the reset synchronizer and its ``test_mode`` bypass.
+The change's layout is then timed whole, recovery and removal included, and ``make clock-tree-check`` measures the tree with the added sink.
+
+The spares cost the function no timing directly, since nothing connects to them, but they take sites that detailed placement would give to other cells, and the layouts change with them (the run record of this release gives the change at each corner).
+A cluster is 77.6 um2 (about 3,200 um2 for 41 clusters, under 0.2% of the free core).
+It leaks 0.036 nW at tt_025C_1v80 and 45.9 nW at ss_100C_1v60 by the kit's Liberty, under 2 uW for a whole configuration.
+Using a spare costs a stage of drive strength 2 and the wire to it.
+Metal revision 1's longest new wire runs about 160 um, and its changed paths keep several nanoseconds of slack (Metal ECO).
+A spare that stands 200 um away adds about 400 um of wire and a stage, roughly 0.3 to 0.5 ns at ss, so paths that keep less than that, such as the half-cycle SRAM reads, cannot take one.
 
 The revision byte
 ~~~~~~~~~~~~~~~~~
 
-Bits 7:0 of ``ID`` are the revision byte (``ID`` reads 0x5A0A_0100 in the base revision and 0x5A0A_0200 in the final revision and the grade).
-``oam_regs`` takes the byte from the module ``oam_revision``, whose parameter is the byte's value, and synthesis keeps that module's ports, so each bit comes from a tie cell of its own (``u_regs.u_revision``) and the read multiplexer reads it as a signal.
-Flipping one bit of the revision is then a change of metal at that tie cell: the bit's net leaves the ``LO`` pin for the ``HI`` pin of the same cell, or the reverse.
+Bits 7:0 of ``ID`` are the revision byte.
+``ID`` reads 0x5A0A_0100 in the base revision and 0x5A0A_0200 in the final revision and the grade, so software tells the grade from the final revision by its clock, not by ``ID``.
+``oam_regs`` takes the byte from the module ``oam_revision``, whose parameter is the byte's value, and synthesis keeps that module's ports, so each bit comes from a tie cell of its own and the read multiplexer reads it as a signal.
+The floorplan stage names those cells ``u_regs.u_revision.tie0`` to ``tie7`` by bit and marks them dont_touch (``flow/revision_ties.tcl``), since the tie repair would otherwise replace them with cells named after their loads.
 Each bit's net has one load, the gate of the read multiplexer that selects ``ID``.
+Flipping one bit is a change of metal at its tie cell: the bit's net leaves the ``LO`` pin for the ``HI`` pin of the same cell, or the reverse.
 
 Metal revision 1 of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Metal revision 1 is a change of the final revision made in the metal layers alone, on the spares of its layout.
-It is a drill of the spare cells and the metal-only flow before a change is needed in earnest, and its function is small on purpose.
-It is built and signed off as configuration ``sanaga_oam_final_m1`` (``make ... REV=final_m1``).
+It gives software a sticky flag of queue drops, and it exercises the spare cells and the metal-only flow before a change is needed in earnest, so its function is small on purpose.
+It is built and signed off as configuration ``sanaga_oam_final_m1`` (``REV=final_m1``).
 
 .. list-table:: Metal revision 1 against the final revision
    :header-rows: 1
@@ -1413,12 +1444,59 @@ It is built and signed off as configuration ``sanaga_oam_final_m1`` (``make ... 
    * - ``STATUS`` bit 1
      - ``DROP_SEEN``: set in any cycle in which a frame record or a message is dropped at a full queue, that is every drop that ``CNT_DROPS`` counts; cleared by ``rst_n`` and by a read of ``STATUS`` that gets OKAY, which returns the value before the clear. A drop in the cycle in which that read is served leaves the bit set for the next read.
 
-``DROP_SEEN`` is set by the same step that adds the drops to ``CNT_DROPS``, so a read that finds the counter moved and then reads ``STATUS`` finds the bit set.
-A read of ``STATUS`` is served in the cycle in which ``oam_regs`` ends the access in its decode state and takes the read data for the acknowledgement; a read that is abandoned there, because the request fell, gets no answer and leaves the bit as it is.
+``DROP_SEEN`` is set at the clock edge that adds the drops to ``CNT_DROPS``, a few cycles after the drop at the lane like every counter, so a read that finds the counter moved and then reads ``STATUS`` finds the bit set.
+A read of ``STATUS`` is served in the cycle in which ``oam_regs`` ends the access in its decode state and takes the read data for the acknowledgement.
+A read that is abandoned there, because the request fell, gets no answer and leaves the bit as it is.
+A read that the core has served but whose answer ``hresetn`` then cuts off at the bridge has cleared the bit, like any access that the core performs before ``hresetn`` ends it (interface guide, Resets).
+``hresetn`` alone leaves the bit as it is.
 The change adds one register, ``u_regs.drop_seen``, on a spare flop, and it is not scanned (Inputs, outputs and the clock).
 
 The RTL of metal revision 1 is a patch on the final revision's sources (``eco/final_m1-rtl.patch``), and its testbench and reference model a patch on the final revision's bench patch (``eco/final_m1-bench.patch``).
-The layout is the final revision's routed layout with the ECO stage of Metal ECO applied, and nothing else of the final revision changes.
+Its layout is the final revision's routed layout with the metal ECO below applied, and nothing else of the final revision changes.
+
+Metal ECO
+~~~~~~~~~
+
+The ECO runs as the stage ``make metal REV=final_m1`` on the final revision's routed layout.
+``scripts/net_functions.py`` first finds the nets of the final netlist that carry the terms the change needs, by simulating the logic on register states biased toward the terms (``eco/final_m1-nets.json``), because synthesis keeps register names but not the names of the decode nets.
+``eco/final_m1-eco.tcl`` then lists the gates, and ``flow/metal_eco.tcl`` takes each from the nearest free spare of its kind, cuts its inputs from the tie net, joins them to their sources and its output to a new net, moves the read-data bit's flop input to the new logic, and turns revision bit 0 from ``LO`` to ``HI``.
+
+.. list-table:: Gates of metal revision 1
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Gate
+     - Spare
+     - Function
+   * - ``status_both``
+     - ``mux2``
+     - CSR space and the ``STATUS`` index, the mux's tied input as 0
+   * - ``decode_read``
+     - ``mux2``
+     - Decode state and not a write
+   * - ``status_select_n``, ``status_select``
+     - ``nand2``, ``inv``
+     - A read of ``STATUS`` in the decode state
+   * - ``clear_n``
+     - ``oai21``
+     - Not (the select and the access still answered), as a NAND
+   * - ``drops_low``, ``drops_high``, ``drops``
+     - ``nor2``, ``nor2``, ``nand2``
+     - Any bit of the drop step (the OR of four)
+   * - ``seen_next_n``, ``seen_next``
+     - ``aoi21``, ``inv``
+     - Drops, or the flag and not the clear
+   * - ``drop_seen``
+     - ``dff``
+     - The flag, on the leaf net and reset net of ``u_regs.drop_step[0]``
+   * - ``read_bit1_n``, ``read_bit1``
+     - ``aoi21``, ``inv``
+     - Read-data bit 1 ORed with the select and the flag, into ``u_regs.ack_rdata[1]``
+
+The touched nets are routed on ``met1`` to ``met3`` alone, and every other wire of the layout stays as it was.
+The stage writes the rewired layout as DEF with the touched nets unrouted, and in a separate session it turns every other signal net's wires into obstructions, routes the touched nets, and splices their wiring into the rewired layout.
+No cell is added, moved or removed, fill stays, and ``met4``, ``via3``, ``met5`` and ``via4`` are those of the final revision, which the sign-off configuration's ``[frozen]`` table holds together with the base layers, ports, pins and outline.
+The masks that change are ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``.
 
 Model checking
 --------------
