@@ -1459,39 +1459,68 @@ Metal ECO
 
 The ECO runs as the stage ``make metal REV=final_m1`` on the final revision's routed layout.
 ``scripts/net_functions.py`` first finds the nets of the final netlist that carry the terms the change needs, by simulating the logic on register states biased toward the terms (``eco/final_m1-nets.json``), because synthesis keeps register names but not the names of the decode nets.
-``eco/final_m1-eco.tcl`` then lists the gates, and ``flow/metal_eco.tcl`` takes each from the nearest free spare of its kind, cuts its inputs from the tie net, joins them to their sources and its output to a new net, moves the read-data bit's flop input to the new logic, and turns revision bit 0 from ``LO`` to ``HI``.
+``eco/final_m1-eco.tcl`` then lists the gates in two groups, and ``flow/metal_eco.tcl`` gives each group a cluster, cuts each gate's inputs from the tie net, joins them to their sources and its output to a new net, moves the read-data bit's flop input to the new logic, and turns revision bit 0 from ``LO`` to ``HI``.
 
 .. list-table:: Gates of metal revision 1
    :header-rows: 1
-   :widths: 20 12 68
+   :widths: 22 8 12 58
 
    * - Gate
+     - Group
      - Spare
      - Function
-   * - ``status_both``
-     - ``mux2``
-     - CSR space and the ``STATUS`` index, the mux's tied input as 0
-   * - ``decode_read``
-     - ``mux2``
-     - Decode state and not a write
-   * - ``status_select_n``, ``status_select``
-     - ``nand2``, ``inv``
-     - A read of ``STATUS`` in the decode state
-   * - ``clear_n``
+   * - ``read_data_n``
+     - read
+     - ``inv``
+     - The inverse of read-data bit 1 as the final revision computes it
+   * - ``read_bit1``
+     - read
      - ``oai21``
-     - Not (the select and the access still answered), as a NAND
-   * - ``drops_low``, ``drops_high``, ``drops``
-     - ``nor2``, ``nor2``, ``nand2``
-     - Any bit of the drop step (the OR of four)
-   * - ``seen_next_n``, ``seen_next``
+     - That bit, or the select and the flag (from ``status_select_n``, ``seen_n`` and ``read_data_n``), into ``u_regs.ack_rdata[1]``
+   * - ``status_write_n``
+     - read
+     - ``nor2``
+     - The ``STATUS`` index and not a write
+   * - ``status_csr``
+     - read
+     - ``mux2``
+     - That and CSR space, with the mux's tied input as 0
+   * - ``status_select_n``, ``status_select``
+     - read
      - ``aoi21``, ``inv``
-     - Drops, or the flag and not the clear
-   * - ``drop_seen``
-     - ``dff``
-     - The flag, on the leaf net and reset net of ``u_regs.drop_step[0]``
-   * - ``read_bit1_n``, ``read_bit1``
-     - ``aoi21``, ``inv``
-     - Read-data bit 1 ORed with the select and the flag, into ``u_regs.ack_rdata[1]``
+     - That and the decode state: a read of ``STATUS`` in the decode state, inverse and true
+   * - ``clear_n``
+     - read
+     - ``nand2``
+     - Not (the select and the access still answered)
+   * - ``status_n``
+     - flag
+     - ``inv``
+     - The inverse of the ``STATUS`` index, as a buffer of its weak driver
+   * - ``drops_low``
+     - flag
+     - ``mux2``
+     - Drop-step bit 0 or 1, with the mux's other input on the tie cell's ``HI``
+   * - ``drops_high_n``
+     - flag
+     - ``nor2``
+     - Neither drop-step bit 2 nor 3
+   * - ``hold_n``, ``seen_next``
+     - flag
+     - ``aoi21``, ``nand2``
+     - Any drop, or the flag and not the clear
+   * - ``drop_seen``, ``seen_n``
+     - flag
+     - ``dff``, ``inv``
+     - The flag, on the leaf net and reset net of ``u_regs.drop_step[0]``, and its inverse for the read group
+
+The gates of each group share one cluster, the nearest that holds all their spares to the drivers of the group's sources and to the group already placed.
+The read group takes the cluster beside the read-data flop and the decode terms, and the flag group the one beside the ``STATUS`` index and the drop step, about 200 um apart.
+Weak gates drive the read-data bit's input and the ``STATUS`` index, so each reaches only an inverter of its own cluster, the decode term is taken from its inverter and not from the NAND3 before it, and the three signals between the clusters come from an inverter or a NAND gate, which carry 200 um within the slew limit.
+Three earlier attempts failed the slew limit at ss and show why.
+Taking each gate from the nearest cluster to the centre of all sources spread the gates over three clusters and left the read-data bit's weak gate driving 160 um of new wire, which also missed setup by 0.93 ns.
+Keeping each group in one cluster but joining the ``STATUS`` index's weak gate straight to the read group's cluster left it at a slew of 2.1 ns, and an O21AI and the flag's own output between the clusters at 0.97 and 0.87 ns.
+Taking the inverse decode term from the NAND3 that drives it left that net at 1.02 ns.
 
 The touched nets are routed on ``met1`` to ``met3`` alone, and every other wire of the layout stays as it was.
 The stage writes the rewired layout as DEF with the touched nets unrouted, and in a separate session it turns every other signal net's wires into obstructions, routes the touched nets, and splices their wiring into the rewired layout.

@@ -40,11 +40,11 @@ proc held_shapes {net} {
 
 # Resolve every source before any edit, so that pin: sources read the start layout's nets.
 set outputs [dict create]
-foreach {name role pins output} $metal_gates { dict set outputs $output $name }
+foreach {name group role pins output} $metal_gates { dict set outputs $output $name }
 set sources [dict create]
-foreach {name role pins output} $metal_gates {
+foreach {name group role pins output} $metal_gates {
     foreach {pin source} $pins {
-        if {[dict exists $outputs $source] || [dict exists $sources $source]} continue
+        if {[dict exists $outputs $source] || [dict exists $sources $source] || $source eq "=hi"} continue
         if {[regexp {^@(\w+)(-?)$} $source -> target inverse]} {
             set key [expr {$inverse eq "-" ? "inverse" : "equal"}]
             set candidates [dict get $functions $target $key]
@@ -92,26 +92,95 @@ proc net_point {net} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Take the spares next to the centroid of the sources' drivers.
-set sx 0
-set sy 0
-dict for {source net} $sources {
-    lassign [net_point $net] x y
-    incr sx $x
-    incr sy $y
-}
-set anchor_x [expr {$sx / [dict size $sources]}]
-set anchor_y [expr {$sy / [dict size $sources]}]
-puts $report [format "anchor (%.1f, %.1f)" [expr {double($anchor_x) / $dbu}] [expr {double($anchor_y) / $dbu}]]
-set spares {}
-foreach inst [$block getInsts] {
-    if {![regexp {^spare[0-9]+_(\w+)$} [$inst getName] -> role]} continue
+# Centre of an instance
+proc inst_point {inst} {
     set box [$inst getBBox]
-    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $anchor_x, ([$box yMin] + [$box yMax]) / 2 - $anchor_y)}]
-    lappend spares [list $distance [$inst getName] [regsub {^inv[ab]$} $role inv]]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set spares [lsort -real -index 0 $spares]
-set taken [dict create]
+
+# Clusters and their free spares by role
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare[0-9]+)_(\w+)$} [$inst getName] -> cluster role]} continue
+    dict lappend clusters $cluster $role
+}
+
+# Give each group the nearest cluster that holds all its roles: nearest to the drivers of the group's sources
+# from outside it, clock and reset aside, and to the pins that its outputs take over.
+set group_cluster [dict create]
+set used_clusters [dict create]
+set groups {}
+foreach {name group role pins output} $metal_gates {
+    if {$group ni $groups} { lappend groups $group }
+}
+foreach group $groups {
+    set roles {}
+    set points {}
+    foreach {name gate_group role pins output} $metal_gates {
+        if {$gate_group ne $group} continue
+        lappend roles $role
+        foreach {pin source} $pins {
+            if {$pin in {CLK RESET_B}} continue
+            if {[dict exists $sources $source]} {
+                lappend points [net_point [dict get $sources $source]]
+            } elseif {[dict exists $outputs $source]} {
+                # a source from a group already placed
+                set other [lindex $metal_gates [expr {[lsearch -exact $metal_gates [dict get $outputs $source]] + 1}]]
+                if {[dict exists $group_cluster $other]} {
+                    lappend points [inst_point [$block findInst [dict get $group_cluster $other]_dff]]
+                }
+            }
+        }
+        # loads in a group already placed
+        foreach {other_name other_group other_role other_pins other_output} $metal_gates {
+            if {![dict exists $group_cluster $other_group]} continue
+            foreach {pin source} $other_pins {
+                if {$source eq $output} {
+                    lappend points [inst_point [$block findInst [dict get $group_cluster $other_group]_dff]]
+                }
+            }
+        }
+        foreach {pin_path moved} $metal_moves {
+            if {$moved ne $output} continue
+            regexp {^(.+)/([^/]+)$} $pin_path -> inst_name pin_name
+            lappend points [inst_point [$block findInst $inst_name]]
+        }
+    }
+    set sx 0
+    set sy 0
+    foreach point $points {
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+    }
+    set target_x [expr {$sx / [llength $points]}]
+    set target_y [expr {$sy / [llength $points]}]
+    set best inf
+    set chosen ""
+    dict for {cluster present} $clusters {
+        if {[dict exists $used_clusters $cluster]} continue
+        set complete 1
+        foreach role $roles {
+            set index [lsearch -exact $present $role]
+            if {$index < 0} {
+                set complete 0
+                break
+            }
+            set present [lreplace $present $index $index]
+        }
+        if {!$complete} continue
+        lassign [inst_point [$block findInst ${cluster}_dff]] x y
+        set distance [expr {hypot($x - $target_x, $y - $target_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set chosen $cluster
+        }
+    }
+    if {$chosen eq ""} { error "metal eco: no cluster holds the spares of group $group" }
+    dict set group_cluster $group $chosen
+    dict set used_clusters $chosen 1
+    puts $report [format "group %-6s %s, %.1f um from the centre of its sources (%.1f, %.1f)" $group $chosen \
+        [expr {$best / $dbu}] [expr {double($target_x) / $dbu}] [expr {double($target_y) / $dbu}]]
+}
 
 proc free_pin {iterm} {
     set net [$iterm getNet]
@@ -140,27 +209,26 @@ proc output_net {name} {
 }
 
 # gates
-foreach {name role pins output} $metal_gates {
-    set kind [regsub {^inv[ab]$} $role inv]
-    set inst ""
-    foreach spare $spares {
-        lassign $spare distance spare_name spare_kind
-        if {$spare_kind ne $kind || [dict exists $taken $spare_name]} continue
-        dict set taken $spare_name $name
-        set inst [$block findInst $spare_name]
-        break
-    }
-    if {$inst eq ""} { error "metal eco: no spare $kind left for $name" }
+foreach {name group role pins output} $metal_gates {
+    set inst [$block findInst [dict get $group_cluster $group]_$role]
+    if {$inst eq "NULL"} { error "metal eco: no spare $role in [dict get $group_cluster $group]" }
     $inst setDoNotTouch 0
     set box [$inst getBBox]
-    puts $report [format "gate %-16s %-24s %-24s at (%.1f, %.1f), %.1f um from the anchor" $name [$inst getName] \
-        [[$inst getMaster] getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double($distance) / $dbu}]]
+    puts $report [format "gate %-16s %-24s %-24s at (%.1f, %.1f)" $name [$inst getName] \
+        [[$inst getMaster] getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     foreach {pin source} $pins {
         set iterm [$inst findITerm $pin]
         set old [free_pin $iterm]
         touch $old
-        set net [expr {[dict exists $sources $source] ? [dict get $sources $source] : [output_net $source]}]
+        if {$source eq "=hi"} {
+            regexp {^(spare[0-9]+)_} [$inst getName] -> cluster
+            set net [$block findNet ${cluster}_hi]
+            $net setDoNotTouch 0
+        } elseif {[dict exists $sources $source]} {
+            set net [dict get $sources $source]
+        } else {
+            set net [output_net $source]
+        }
         $iterm connect $net
         touch $net
         puts $report [format "  %-8s cut from %-16s joined to %s" $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
