@@ -264,9 +264,17 @@ verdict pins [expr {![llength $wrong]}] "[llength $wrong] pins off their edge ([
 # scan chains
 set flops [scan_flops $block]
 set first_stages [scan_first_stages $flops]
+# Spare flops are plain flops by design (specification, Spare cells and metal revisions), also once a metal
+# revision has taken one; every other flop must be a scan flop.
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {__e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]} { incr plain }
+    if {![regexp {__e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]} continue
+    if {[regexp {^spare[0-9]+_dff$} [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr plain
+    }
 }
 set chained [dict create]
 set faults {}
@@ -292,7 +300,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     puts "check: chain $chain, $domains, [llength $members] flops"
 }
 set loose [expr {[dict size $flops] - [dict size $chained]}]
-verdict chains [expr {![llength $faults] && !$loose && !$plain}] "[dict size $chained] of [dict size $flops] scan flops in 16 chains, $plain plain flops; [lrange $faults 0 2]"
+verdict chains [expr {![llength $faults] && !$loose && !$plain}] "[dict size $chained] of [dict size $flops] scan flops in 16 chains, $plain plain flops, $spare_flops spare flops; [lrange $faults 0 2]"
 
 # Check that scan_en reaches every scan enable through a buffer tree, and that no net of it drives more than
 # 200 loads, which a missing tree would (one net to every flop).
