@@ -1,6 +1,6 @@
 diff -ruN a/model/oam_model.sv b/model/oam_model.sv
---- a/model/oam_model.sv	2026-12-26 09:43:57.402834599 +0000
-+++ b/model/oam_model.sv	2026-12-26 09:46:09.527914154 +0000
+--- a/model/oam_model.sv	2026-12-26 10:26:59.233390103 +0000
++++ b/model/oam_model.sv	2026-12-26 10:26:59.242538484 +0000
 @@ -25,7 +25,7 @@
    localparam logic [15:0] GROUP_BASE = 16'h8000;
    localparam logic [15:0] SWITCH_BASE = 16'hA000;
@@ -96,8 +96,8 @@ diff -ruN a/model/oam_model.sv b/model/oam_model.sv
        return prescale[7:0] == 0 ? 1 : prescale[7:0];
      endfunction
 diff -ruN a/tb/oam_tb_base.sv b/tb/oam_tb_base.sv
---- a/tb/oam_tb_base.sv	2026-12-26 09:43:57.402018518 +0000
-+++ b/tb/oam_tb_base.sv	2026-12-26 09:46:09.527120806 +0000
+--- a/tb/oam_tb_base.sv	2026-12-26 10:26:59.233919316 +0000
++++ b/tb/oam_tb_base.sv	2026-12-26 10:26:59.242992857 +0000
 @@ -865,10 +865,25 @@
          ahb_resp = s_hresp ? RESP_ERROR : RESP_OKAY;
          ahb_rdata = s_hrdata;
@@ -163,8 +163,8 @@ diff -ruN a/tb/oam_tb_base.sv b/tb/oam_tb_base.sv
      end
 diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 --- a/tb/oam_tb_drops.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/oam_tb_drops.sv	2026-12-26 09:46:09.527302898 +0000
-@@ -0,0 +1,435 @@
++++ b/tb/oam_tb_drops.sv	2026-12-26 10:31:36.993929071 +0000
+@@ -0,0 +1,568 @@
 +// DROP_SEEN of metal revision 1
 +
 +  localparam logic [31:0] ID_METAL_1 = 32'h5A0A_0201;
@@ -353,6 +353,23 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +    if (cut_reads == 0 || !performed[CUT_OFFSETS - 1]) fail("the cut sweep never reached a performed access");
 +  endtask
 +
++  // a STATUS write, and reads at word offset 4 of the other address spaces
++  task automatic other_accesses();
++    int resp;
++    logic [31:0] data;
++    lookup_drops("other accesses");
++    ahb_access(REG_STATUS, 1, 32'hFFFF_FFFF, 3'd2, resp, data);
++    if (resp != RESP_ERROR) fail($sformatf("write of STATUS got response %0d", resp));
++    reg_check(REG_ID);
++    path_read_check(1);
++    group_read_check(1);
++    switch_read_check(1, 0);
++    ahb_access(COMMAND_BASE + 16'd4, 0, 32'd0, 3'd2, resp, data);
++    if (resp != RESP_ERROR) fail($sformatf("read of the command space got response %0d", resp));
++    expect_status(1, "after a STATUS write and reads of other addresses");
++    expect_status(0, "read after that");
++  endtask
++
 +  // ------------------------------------------------------------------
 +  // a drop in the cycle in which a STATUS read is served
 +
@@ -538,6 +555,116 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +  endtask
 +
 +  // ------------------------------------------------------------------
++  // drops of two lanes counted in one cycle
++
++  // The bank read reaches lane 0 about 14 clk cycles after the aligned edge, so the messages are swept
++  // over the eight cycles around that.
++  localparam int PAIR_FIRST = 10;
++  localparam int PAIR_OFFSETS = 8;
++
++  int pair_hits[2][PAIR_OFFSETS];
++
++  function automatic int pair_next(int parity);
++    for (int k = 0; k < PAIR_OFFSETS; k++) begin
++      if (pair_hits[parity][k] == 0) return k;
++    end
++    return -1;
++  endfunction
++
++  // One read of lane 0's bank from an aligned edge, with messages to lanes 0 and 1 back to back from offset
++  // clk cycles after it. Where the read takes the lookup cycle that lane 0's message wanted, that message
++  // waits two cycles and meets lane 1's, so both full queues drop it in the same cycle.
++  task automatic pair_trial(output int offset, output int parity, output longint delta);
++    longint reference;
++    longint drops;
++    logic seen;
++    delta = 0;
++    status_bit(seen);
++    read_drops(drops_seen);
++    align_clocks(reference);
++    parity = reference % 2;
++    offset = pair_next(parity);
++    if (offset < 0) return;
++    fork
++      begin
++        repeat (ALIGN_LEAD) @(posedge hclk);
++        path_read_check(401);
++      end
++      begin
++        repeat (PAIR_FIRST + offset) @(negedge clk);
++        send(psc_frame(0, psc_word(PSC_NR, 0, 0, 0)));
++        send(psc_frame(512, psc_word(PSC_NR, 0, 0, 0)));
++      end
++    join
++    while (frame_queue.size() > 0 || frame_active) @(posedge clk);
++    wait_cycles(12);
++    read_drops(drops);
++    delta = drops - drops_seen;
++    drops_seen = drops;
++    sent_frames -= delta;
++    status_bit(seen);
++    if (delta > 0 && seen !== 1'b1) begin
++      fail($sformatf("offset %0d parity %0d: %0d drops, STATUS bit 1 reads %0d", PAIR_FIRST + offset, parity, delta, seen));
++    end
++  endtask
++
++  // Fill the event queues of every lane again and sweep the messages against the bank read, on both parities
++  // of the aligned edge, while both lanes still drop.
++  task automatic pair_sweep();
++    longint start;
++    longint latest;
++    longint drops;
++    longint delta;
++    int offset;
++    int parity;
++    int idle_run;
++    int trials;
++    foreach (pair_hits[p, k]) pair_hits[p][k] = 0;
++    trials = 0;
++    for (int round = 0; round < 5 && (pair_next(0) >= 0 || pair_next(1) >= 0); round++) begin
++      flood_arm(0, start, latest);
++      expect_status(0, $sformatf("before pair flood %0d", round));
++      read_drops(drops_seen);
++      while (cycle < start - 512) wait_cycles(256);
++
++      // probe lanes 0 and 1 until a message to each is dropped
++      for (int l = 0; l < 2; l++) begin
++        forever begin
++          send(psc_frame(l * 512, psc_word(PSC_NR, 0, 0, 0)));
++          while (frame_queue.size() > 0 || frame_active) @(posedge clk);
++          wait_cycles(12);
++          read_drops(drops);
++          if (drops > drops_seen) break;
++          if (cycle > latest + 2 * SWEEP_CYCLES) begin
++            fail($sformatf("pair flood %0d: no message to lane %0d dropped by cycle %0d", round, l, cycle));
++            break;
++          end
++        end
++        sent_frames -= drops - drops_seen;
++        drops_seen = drops;
++      end
++      note($sformatf("pair flood %0d: lanes 0 and 1 drop by cycle %0d", round, cycle));
++
++      idle_run = 0;
++      while (idle_run < 2 && (pair_next(0) >= 0 || pair_next(1) >= 0)) begin
++        pair_trial(offset, parity, delta);
++        if (offset < 0) continue;
++        trials++;
++        if (delta == 2) pair_hits[parity][offset]++;
++        idle_run = (delta == 0) ? idle_run + 1 : 0;
++      end
++      note($sformatf("pair flood %0d ended after %0d trials in all", round, trials));
++    end
++    for (int p = 0; p < 2; p++) begin
++      string line;
++      line = "";
++      for (int k = 0; k < PAIR_OFFSETS; k++) line = {line, pair_hits[p][k] > 0 ? "D" : "-"};
++      note($sformatf("pair sweep parity %0d: %s", p, line));
++    end
++    if (pair_next(0) >= 0 && pair_next(1) >= 0) fail("no parity had both messages dropped at every offset");
++  endtask
++
++  // ------------------------------------------------------------------
 +
 +  task automatic test_drop_seen();
 +    logic [31:0] data;
@@ -574,6 +701,9 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +    note("reads that get ERROR");
 +    error_reads();
 +
++    note("writes and reads elsewhere");
++    other_accesses();
++
 +    note("hresetn alone");
 +    lookup_drops("hresetn alone");
 +    bus_pulse();
@@ -589,6 +719,9 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +    note("drop in the serve cycle of a STATUS read");
 +    serve_sweep();
 +
++    note("drops of two lanes in one cycle");
++    pair_sweep();
++
 +    note("rst_n");
 +    lookup_drops("before rst_n");
 +    wait_cycles(20);
@@ -601,8 +734,8 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +    read_drops(drops_after);
 +  endtask
 diff -ruN a/tb/sanaga_oam_tb.sv b/tb/sanaga_oam_tb.sv
---- a/tb/sanaga_oam_tb.sv	2026-12-26 09:43:57.401956662 +0000
-+++ b/tb/sanaga_oam_tb.sv	2026-12-26 09:46:09.527071173 +0000
+--- a/tb/sanaga_oam_tb.sv	2026-12-26 10:26:59.236291436 +0000
++++ b/tb/sanaga_oam_tb.sv	2026-12-26 10:26:59.243687490 +0000
 @@ -89,6 +89,7 @@
    `include "oam_tb_base.sv"
    `include "oam_tb_tests.sv"
