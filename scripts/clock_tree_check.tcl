@@ -61,12 +61,30 @@ set reached [dict create]
 dict for {clock kinds} $sinks {
     foreach pin [concat [dict get $kinds registers] [dict get $kinds srams]] { dict set reached $pin 1 }
 }
+# A spare flop whose clock pin is still on its cluster's tie net stands outside the tree by design
+# (specification, Spare cells and metal revisions).
+proc spare_tied {pin} {
+    set name [get_full_name $pin]
+    if {![regexp {^(spare[0-9]+)_dff/CLK$} $name -> cluster]} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    return [expr {[llength $net] && [get_full_name $net] eq "${cluster}_lo"}]
+}
+set spares_tied 0
 foreach {kind pins} [list register [register_clock_pins] SRAM $macro_pins] {
-    set unclocked [lmap pin $pins { if {[dict exists $reached $pin]} continue; get_full_name $pin }]
+    set unclocked {}
+    foreach pin $pins {
+        if {[dict exists $reached $pin]} continue
+        if {[spare_tied $pin]} {
+            incr spares_tied
+            continue
+        }
+        lappend unclocked [get_full_name $pin]
+    }
     if {[llength $unclocked]} {
         fail "[llength $unclocked] $kind clock pins are reached by no clock's rising edge, first [lindex $unclocked 0]"
     }
 }
+puts "clock tree: $spares_tied spare flops with their clock pins tied, outside the tree"
 
 # Judge insertion delay, skew and SRAM offsets
 # Every limit holds at the slow corner and the skew limit at every corner. The other corners' insertion
