@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something.
 Slack is setup at ss_100C_1v60 (worst over both modes from signoff-10 on) with scan flops, 5% OCV and 0.3 ns uncertainty, and hold at the fast corner once the tree exists.
 The grade's runs are at 8.0 ns; those that stopped at GDS give the router's own extraction, which reads a little less wire delay than the sign-off's.
-Runs grade-1 to grade-4 ran from working copies of the commit named, with the RTL and layout changes that the run record lists, which later commits hold.
+Runs grade-1 to grade-4, spare-1, metal-a1 to metal-a4 and spare-ko ran from working copies of the commit named, with the changes that the run record lists, which later commits hold or, for spare-ko, leave out.
+The rows of spare-1 and spare-ko give the base's layout, and those of metal-a1 to metal-a4 the partial sign-off runs of metal revision 1's failed gate placements.
 Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
@@ -51,4 +52,14 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    signoff-14     02234c8  sign-off, OPEN      +1.788    0      +0.097     1         0           0.334       ``runs/release.rst``
    final-6        02234c8  sign-off, OPEN      +1.535    0      +0.089     89        0           0.356       ``runs/release.rst``
    grade-6        02234c8  sign-off, OPEN      +0.599    0      +0.065     53        0           0.357       ``runs/release.rst``
+   spare-1        d375e64  GDS, ECO            +0.882    0      +0.108     103       0           not read    ``runs/spare-cells.rst``
+   metal-a1       2de53f6  sign-off, FAIL      -0.925    0.925  +0.060     not run   0           not read    ``runs/spare-cells.rst``
+   metal-a2       2de53f6  sign-off, partial   +1.112    0      +0.060     not run   0           not read    ``runs/spare-cells.rst``
+   metal-a3       2de53f6  sign-off, partial   +1.052    0      +0.060     not run   0           not read    ``runs/spare-cells.rst``
+   metal-a4       2de53f6  sign-off, partial   +1.197    0      +0.060     not run   0           not read    ``runs/spare-cells.rst``
+   spare-ko       2033394  GDS, ECO            +0.774    0      +0.116     80        0           not read    ``runs/spare-cells.rst``
+   signoff-15     d93e66c  sign-off, OPEN      +1.076    0      +0.113     103       0           0.338       ``runs/spare-cells.rst``
+   final-7        d93e66c  sign-off, OPEN      +1.490    0      +0.060     138       0           0.362       ``runs/spare-cells.rst``
+   grade-7        d93e66c  sign-off, OPEN      +0.614    0      +0.079     122       0           0.364       ``runs/spare-cells.rst``
+   metal-1        d93e66c  sign-off, OPEN      +1.198    0      +0.060     not run   0           0.362       ``runs/spare-cells.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
