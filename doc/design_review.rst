@@ -366,7 +366,7 @@ It did not check the kit's cell sizes or leakage, which it was not given.
    * - S6
      - high
      - One cluster cannot hold metal revision 1, and the decode terms that it needs might not survive synthesis as nets
-     - The section gives the change gate by gate (Metal ECO): 13 spares from two clusters, and the terms are found in the final netlist by simulation, not by name
+     - The section gives the change gate by gate (Metal ECO): 14 spares from two clusters, and the terms are found in the final netlist by simulation, not by name
      - The metal ECO stage's report; equivalence of metal revision 1's layout with its synthesized RTL
    * - S7
      - medium

@@ -6,12 +6,13 @@ Its outline is 2,926 by 2,090 um, it holds 14 SRAM macros in three columns, its 
 The block comes in two revisions with the same outline, ports, pins and macro places.
 The base revision is built from the frozen RTL, and the final revision adds reception of the fault-management messages AIS and LKR.
 Both run at 104 MHz, and the final revision also comes as a 125 MHz grade in the same outline, with the same ports, pins and macro places (125 MHz grade below).
+Every configuration carries spare cells for changes in metal, and metal revision 1 of the final revision is such a change (Spare cells and metal revision 1 below).
 How the block behaves at its ports and registers is in the Sanaga-OAM interface guide, and how it is built is in the Sanaga-OAM specification.
 
 Hand-off views
 --------------
 
-``make signoff`` rebuilds and signs off both revisions and the grade, the base first, since the others take their pins and macro places from the base's routed layout.
+``make signoff`` rebuilds and signs off both revisions, the grade and metal revision 1, the base first, since the others take their pins and macro places from the base's routed layout, and metal revision 1 last, since it is made on the final revision's.
 Each is then handed off on its own:
 
 .. code-block:: text
@@ -20,6 +21,7 @@ Each is then handed off on its own:
    make handoff REV=base
    make handoff REV=final
    make handoff REV=grade
+   make handoff REV=final_m1
 
 ``make handoff REV=REV`` puts the views of that revision into ``build/REV/handoff``, and fails if that revision has no sign-off run.
 The layout stages are stamped by the content of their inputs, so the hand-off after a sign-off run reuses the layout that was signed off.
@@ -319,9 +321,9 @@ Software must write 125 to ``PRESCALE`` before it enables any path, so that the 
 ``PRESCALE`` resets to 104 in the grade as in the revisions, and left at 104 it makes every interval, timeout and timer run 1.20 times fast, so that loss of continuity can be declared after two lost frames.
 At 104 MHz software leaves ``PRESCALE`` at its reset value.
 
-The grade's slack at its ports in run grade-5 is below, worst over each group of ports, in mode ``func`` with the budgets above.
+The grade's slack at its ports in run grade-7 is below, worst over each group of ports, in mode ``func`` with the budgets above.
 
-.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-5)
+.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-7)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -330,33 +332,58 @@ The grade's slack at its ports in run grade-5 is below, worst over each group of
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``ing_*`` (inputs)
-     - +1.744 / +0.380
-     - +2.758 / +0.150
-     - +3.185 / +0.065
+     - +1.144 / +0.405
+     - +2.407 / +0.183
+     - +2.956 / +0.079
    * - ``fwd_ready`` (input)
-     - +0.741 / +0.711
-     - +1.959 / +0.333
-     - +2.483 / +0.177
+     - +0.939 / +0.841
+     - +2.094 / +0.427
+     - +2.575 / +0.233
    * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +1.149 / +1.081
-     - +2.194 / +0.567
-     - +2.629 / +0.356
+     - +1.240 / +1.170
+     - +2.248 / +0.606
+     - +2.663 / +0.372
    * - ``egr_tready`` (input)
-     - +1.009 / +0.811
-     - +2.378 / +0.379
-     - +2.901 / +0.199
+     - +0.935 / +0.957
+     - +2.340 / +0.506
+     - +2.885 / +0.317
    * - the other ``egr_*`` ports (outputs)
-     - +1.240 / +0.776
-     - +2.505 / +0.373
-     - +2.998 / +0.218
+     - +1.261 / +0.888
+     - +2.507 / +0.448
+     - +3.010 / +0.284
    * - ``ahb_*`` inputs
-     - +7.808 / +0.531
-     - +9.298 / +0.227
-     - +9.853 / +0.113
+     - +7.298 / +0.534
+     - +9.111 / +0.229
+     - +9.782 / +0.112
    * - ``ahb_*`` outputs
-     - +9.284 / +0.921
-     - +9.967 / +0.450
-     - +10.227 / +0.273
+     - +9.310 / +0.927
+     - +9.984 / +0.454
+     - +10.235 / +0.276
 
-Balance your port registers against the grade's own mean register arrival, 2.74 ns at ss, 1.57 ns at tt and 1.07 ns at ff for ``clk`` (table above), which is 0.09 ns, 0.05 ns and 0.04 ns earlier than the final revision's.
-The grade draws about 289 mW on the workload against 241 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.
+Balance your port registers against the grade's own mean register arrival, 2.95 ns at ss, 1.68 ns at tt and 1.14 ns at ff for ``clk`` (run grade-7), which is 0.12 ns, 0.06 ns and 0.04 ns earlier than the final revision's (3.08, 1.74 and 1.18 ns in run final-7).
+The grade draws about 290 mW on the workload against 242 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.
+
+Spare cells and metal revision 1
+--------------------------------
+
+Each layout carries 38 to 41 clusters of spare cells (two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, a flop with asynchronous reset and a tie cell), fixed in the rows with every input tied, so that a later change can be made in metal.
+They are standard cells like the others, so they are in the hand-off netlist and GDS, leak under 2 uW together, and need nothing from your chip.
+The spare flops are not scan flops and hang on no clock, so the scan chains and the clock tree views are those of the function alone.
+
+Metal revision 1 is the final revision changed in ``met1`` to ``met3`` and their vias on its spares: the base layers, fill, ``met4``, ``via3``, ``met5`` and ``via4``, the pins and the outline are the final revision's.
+It has the final revision's ports, budgets and power grid, so you can put it in place of the final revision with no change to your floorplan, and you hand it off with ``make handoff REV=final_m1``.
+
+.. table:: Registers that metal revision 1 changes
+
+   =======  ==========  ===========  =====================================================================================
+   Address  Name        Reset        Contents
+   =======  ==========  ===========  =====================================================================================
+   0x0000   ``ID``      0x5A0A_0201  Block identifier and revision: revision byte 0x01 on the final revision's 0x5A0A_0200
+   0x0004   ``STATUS``  0x800        Bit 1 is ``DROP_SEEN``: set by every drop that ``CNT_DROPS`` counts, cleared by a read of ``STATUS`` that gets OKAY
+   =======  ==========  ===========  =====================================================================================
+
+Every read of ``STATUS`` clears ``DROP_SEEN``, the polls for initialization done included, so software that watches drops through it should read ``STATUS`` in one place only.
+The interface guide (Metal revision 1) gives the bit's full behaviour.
+Its register ``u_regs.drop_seen`` is not scanned.
+The changed read path into ``u_regs.ack_rdata[1]`` keeps +1.198 ns of setup at ss and +0.406 ns of hold at ff (run metal-1), and every other timing figure of metal revision 1 is the final revision's within 2 ps, its mean register arrival and its port budgets included.
+

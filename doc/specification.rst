@@ -1367,7 +1367,7 @@ The first is 2% of the standard cells of the synthesized netlist, divided by nin
 The second is the number of clusters that the plan below needs to bring every register within reach.
 The spares are standard cells, so they count in the utilization like every other cell.
 
-.. table:: Spare clusters of each configuration (routed layouts of the sign-off runs)
+.. table:: Spare clusters of each configuration (routed layouts of runs signoff-15, final-7 and grade-7)
 
    =============  ================  ==========  =============  ========  ===============  ================
    Configuration  Synthesized       2% count    Placed         Cells     Share            Farthest
@@ -1413,7 +1413,7 @@ The spares cost the function no timing directly, since nothing connects to them,
 A cluster is 77.6 um2 (about 3,200 um2 for 41 clusters, under 0.2% of the free core).
 It leaks 0.036 nW at tt_025C_1v80 and 45.9 nW at ss_100C_1v60 by the kit's Liberty, under 2 uW for a whole configuration.
 Using a spare costs a stage of drive strength 2 and the wire to it.
-Metal revision 1's longest new wire runs about 160 um, and its changed paths keep several nanoseconds of slack (Metal ECO).
+Metal revision 1's two clusters stand about 200 um apart, and only inverters and NAND gates drive the wires between them (Metal ECO).
 A spare that stands 200 um away adds about 400 um of wire and a stage, roughly 0.3 to 0.5 ns at ss, so paths that keep less than that, such as the half-cycle SRAM reads, cannot take one.
 
 The revision byte
