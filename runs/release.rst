@@ -120,3 +120,38 @@ All three end SIGNOFF OPEN with the die-area goal alone open, the record check f
    listed: clock-tree-check-grade fails and stands in signoff/pending
 
 The grade's control mutants are 80.0% there, with the added testbench counted.
+
+Release 1.3 (run rel13-m1)
+==========================
+
+Release 1.3 adds spare cells and the revision byte's tie cells to the base revision, the final revision and the grade, and metal revision 1 of the final revision.
+Its commit, d93e66c, is the one at which a whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone made runs signoff-15, final-7, grade-7 and metal-1 in 103 minutes, while a CI run went on beside it.
+All four end SIGNOFF OPEN with the die-area goal alone open, and every own check passes apart from the listed utilization floor of the base and the listed clock tree figures of all four.
+
+.. code-block:: text
+
+   SIGNOFF OPEN sanaga_oam-base (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   listed: clock-tree-check fails and stands in signoff/pending
+   listed: utilization fails and stands in signoff/pending
+   SIGNOFF OPEN sanaga_oam_final (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   listed: clock-tree-check-final fails and stands in signoff/pending
+   SIGNOFF OPEN sanaga_oam_125 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   listed: clock-tree-check-grade fails and stands in signoff/pending
+   SIGNOFF OPEN sanaga_oam_final_m1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   listed: clock-tree-check-final_m1 fails and stands in signoff/pending
+
+Metal revision 1's release run is the sign-off command with ``--release`` on the layout of run metal-1, without a rebuild: ``signoff run signoff/sanaga_oam_final_m1.toml -D build=build/final_m1 -D base=build/base -D final=build/final --release -j 8``, with the figures that run metal-1 recorded.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 171 s
+   PASS  gatesim      24 of 24 items passed, 1606 s
+   PASS  mutants      2 of 2 items passed, 1949 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.1153e+06 (at most 4.646e+06)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sanaga_oam_final_m1 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+As for every configuration before it, the die-area goal alone fails at the release bars, and every other check passes, the frozen check, equivalence, the RTL check and the record check among them.
+The hand-off views of all four configurations (``make handoff REV=...``) were written from the layouts of that ``make signoff``, one corner a session.
+Release 1.3 is delivered with no configuration signed off at every target, for the die area, the base's utilization floor and the clock tree.

@@ -329,6 +329,7 @@ The equivalence check proved the layout's netlist equal to metal revision 1's sy
    gds layer diff: met5      72/20  same            0.000 um2
 
 The other 38 layers of the two files, the cells' own layers and the pin and label layers among them, are equal.
+Run on the final revision's and the grade's GDS files, whose routing differs everywhere, with the same four layers held, the comparison fails as it should (exit 1, ``FAIL held layer via3 changed`` and ``FAIL held layer met4 changed``).
 
 .. list-table:: Timing of the changed paths, final-7 against metal-1 (ss setup, ff hold, mode func)
    :header-rows: 1
