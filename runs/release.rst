@@ -155,3 +155,18 @@ Metal revision 1's release run is the sign-off command with ``--release`` on the
 As for every configuration before it, the die-area goal alone fails at the release bars, and every other check passes, the frozen check, equivalence, the RTL check and the record check among them.
 The hand-off views of all four configurations (``make handoff REV=...``) were written from the layouts of that ``make signoff``, one corner a session.
 Release 1.3 is delivered with no configuration signed off at every target, for the die area, the base's utilization floor and the clock tree.
+
+A second ``make signoff`` (without ``--record``) from a clean clone at commit 333e566, which holds the records of that run, repeated the base revision, the final revision and the grade as signoff-16, final-8 and grade-8.
+Its part for metal revision 1 stopped when the build machine's disk filled up, and ``make signoff-revision REV=final_m1`` in the same clone repeated it as metal-2.
+All four end SIGNOFF OPEN with the die-area goal alone open, the record check finds every recorded figure again, and every own check passes apart from the listed ones:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam-base (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam_125 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sanaga_oam_final_m1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults

@@ -63,4 +63,8 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    grade-7        d93e66c  sign-off, OPEN      +0.614    0      +0.079     122       0           0.364       ``runs/spare-cells.rst``
    metal-1        d93e66c  sign-off, OPEN      +1.198    0      +0.060     not run   0           0.362       ``runs/spare-cells.rst``
    rel13-m1       d93e66c  release, FAIL       +1.198    0      +0.060     not run   0           0.362       ``runs/release.rst``
+   signoff-16     333e566  sign-off, OPEN      +1.076    0      +0.113     103       0           0.338       ``runs/release.rst``
+   final-8        333e566  sign-off, OPEN      +1.490    0      +0.060     138       0           0.362       ``runs/release.rst``
+   grade-8        333e566  sign-off, OPEN      +0.614    0      +0.079     122       0           0.364       ``runs/release.rst``
+   metal-2        333e566  sign-off, OPEN      +1.198    0      +0.060     not run   0           0.362       ``runs/release.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
