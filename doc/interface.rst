@@ -581,7 +581,8 @@ Its ports, pins and timing views are those of the final revision.
 A word read of ``STATUS`` that gets OKAY returns the bit and clears it, and ``rst_n`` clears it too.
 A drop counted in the cycle in which the core serves that read leaves the bit set for the next read, so no drop is lost between two reads.
 A read that gets ERROR leaves the bit as it is, and so does ``hresetn`` alone.
-A read that ``hresetn`` cuts short may or may not have cleared the bit, as it may or may not have been performed.
+A read that ``hresetn`` cuts short gets no OKAY, but it has cleared the bit if the core served it before the cut, like any access that the core performs before ``hresetn`` cuts it short (Resets).
+The core serves such a read one ``clk`` cycle later than it performs a write cut at the same moment, so a read cut in the first ``clk`` cycle in which a cut write is performed leaves the bit set.
 So a read of ``STATUS`` returns 1 in bit 1 exactly when ``CNT_DROPS`` has moved since the last read that cleared the bit, within the lag of the counters.
 
 Every read of ``STATUS`` clears the bit, the polls for initialization done included.

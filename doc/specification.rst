@@ -1447,7 +1447,10 @@ It is built and signed off as configuration ``sanaga_oam_final_m1`` (``REV=final
 ``DROP_SEEN`` is set at the clock edge that adds the drops to ``CNT_DROPS``, a few cycles after the drop at the lane like every counter, so a read that finds the counter moved and then reads ``STATUS`` finds the bit set.
 A read of ``STATUS`` is served in the cycle in which ``oam_regs`` ends the access in its decode state and takes the read data for the acknowledgement.
 A read that is abandoned there, because the request fell, gets no answer and leaves the bit as it is.
-A read that the core has served but whose answer ``hresetn`` then cuts off at the bridge has cleared the bit, like any access that the core performs before ``hresetn`` ends it (interface guide, Resets).
+A read that ``hresetn`` cuts short therefore clears the bit exactly when the core served it before the bridge's request fell.
+It then clears the bit although no OKAY reaches the bus, like any access that the core performs before ``hresetn`` ends it (interface guide, Resets).
+The core takes the request into the decode state one ``clk`` cycle before it serves the read there.
+A register write is performed in the decode state even when its request has fallen, so a read of ``STATUS`` cut by ``hresetn`` in the first ``clk`` cycle in which a cut write would be performed is abandoned and leaves the bit set.
 ``hresetn`` alone leaves the bit as it is.
 The change adds one register, ``u_regs.drop_seen``, on a spare flop, and it is not scanned (Inputs, outputs and the clock).
 

@@ -164,7 +164,7 @@ diff -ruN a/tb/oam_tb_base.sv b/tb/oam_tb_base.sv
 diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 --- a/tb/oam_tb_drops.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/oam_tb_drops.sv	2026-12-26 10:31:36.993929071 +0000
-@@ -0,0 +1,568 @@
+@@ -0,0 +1,574 @@
 +// DROP_SEEN of metal revision 1
 +
 +  localparam logic [31:0] ID_METAL_1 = 32'h5A0A_0201;
@@ -313,15 +313,16 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +    join
 +  endtask
 +
-+  // A STATUS read cut by hresetn may or may not clear DROP_SEEN, but a later cut must not clear less, and a
-+  // cut before the request can reach the core must leave the bit set. A write cut at the same points shows
-+  // where the core starts to perform accesses.
++  // A write cut at each offset shows where the core starts to perform accesses. The core serves a STATUS
++  // read one clk cycle after that point, only while the request is still high, so a read cut at offset k
++  // clears DROP_SEEN exactly when the write cut at offset k - 1 was performed.
 +  task automatic cut_sweep();
 +    int resp;
 +    logic [31:0] data;
 +    logic seen;
 +    bit performed[CUT_OFFSETS];
 +    bit cleared[CUT_OFFSETS];
++    bit served;
 +    int cut_reads;
 +    int first_performed;
 +    int first_cleared;
@@ -346,6 +347,11 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +      if (cleared[k] && first_cleared < 0) first_cleared = k;
 +      if (k > 0 && performed[k - 1] && !performed[k]) fail($sformatf("a write cut later than offset %0d was not performed", k - 1));
 +      if (k > 0 && cleared[k - 1] && !cleared[k]) fail($sformatf("a STATUS read cut later than offset %0d did not clear", k - 1));
++      served = k > 0 && performed[k - 1];
++      if (cleared[k] != served) begin
++        fail($sformatf("STATUS read cut at offset %0d %s DROP_SEEN, expected it %s", k, cleared[k] ? "cleared" : "left set",
++                       served ? "cleared" : "left set"));
++      end
 +    end
 +    note($sformatf("hresetn sweep: %0d STATUS reads cut, first offset performed %0d (write) and %0d (read)", cut_reads,
 +                   first_performed, first_cleared));
