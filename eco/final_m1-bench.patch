@@ -164,7 +164,7 @@ diff -ruN a/tb/oam_tb_base.sv b/tb/oam_tb_base.sv
 diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 --- a/tb/oam_tb_drops.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/oam_tb_drops.sv	2026-12-26 10:31:36.993929071 +0000
-@@ -0,0 +1,574 @@
+@@ -0,0 +1,734 @@
 +// DROP_SEEN of metal revision 1
 +
 +  localparam logic [31:0] ID_METAL_1 = 32'h5A0A_0201;
@@ -671,6 +671,163 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +  endtask
 +
 +  // ------------------------------------------------------------------
++  // drops of four lanes counted in one cycle
++
++  // Lane 4 gets two-beat requests to disabled entries back to back, and two reads of its bank take two of
++  // its lookup slots, so two records stay waiting in its lookup queue. Requests to lanes 4, 5, 6 and 0 then
++  // follow back to back. The one to lane 4 waits behind its queue, a read of lane 5's bank takes the lookup slot
++  // that lane 5's request wanted, and lane 6 takes its record a cycle later than lane 0, so where the
++  // timing is right all four are read in one cycle and dropped in one step of CNT_DROPS.
++  localparam int FOUR_FIRST = 9;
++  localparam int FOUR_OFFSETS = 2;
++  localparam int FOUR_FEED_ENTRY = 481;
++
++  int four_hits[2][FOUR_OFFSETS];
++  int four_lanes[4] = '{4, 5, 6, 0};
++
++  // lowest offset without four drops for an aligned edge of this parity and a feed of that parity
++  function automatic int four_next(int parity, int feed_parity);
++    for (int k = 0; k < FOUR_OFFSETS; k++) begin
++      if ((parity + FOUR_FIRST + k) % 2 == feed_parity && four_hits[parity][k] == 0) return k;
++    end
++    return -1;
++  endfunction
++
++  function automatic bit four_done();
++    foreach (four_hits[p, k]) if (four_hits[p][k] == 0) return 0;
++    return 1;
++  endfunction
++
++  task automatic four_trial(int feed_parity, output int offset, output int parity, output longint delta);
++    longint reference;
++    longint target;
++    longint drops;
++    logic seen;
++    bit feeding;
++    bit sent;
++    int feed_count;
++    delta = 0;
++    offset = -1;
++    parity = 0;
++    target = -1;
++    feeding = 0;
++    sent = 0;
++    feed_count = 0;
++    fork
++      begin
++        // start the feed on a cycle of the chosen parity, then keep it back to back
++        do @(negedge clk); while (frame_active || frame_queue.size() > 0 || cycle % 2 != feed_parity);
++        feeding = 1;
++        while (!sent) begin
++          if (!frame_active && frame_queue.size() == 0) begin
++            if (target >= 0 && cycle >= target) begin
++              foreach (four_lanes[i]) send(psc_frame(four_lanes[i] * 512, psc_word(PSC_NR, 0, 0, 0)));
++              sent = 1;
++            end else begin
++              send(psc_frame(4 * 512 + FOUR_FEED_ENTRY + 2 * (feed_count % 8), psc_word(PSC_NR, 0, 0, 0)));
++              feed_count++;
++            end
++          end
++          if (!sent) @(negedge clk);
++        end
++      end
++      begin
++        wait (feeding);
++        path_read_check(4 * 512 + 401);
++        path_read_check(4 * 512 + 403);
++
++        // wait for an aligned edge whose parity still wants an offset with this feed
++        forever begin
++          align_clocks(reference);
++          parity = reference % 2;
++          offset = four_next(parity, feed_parity);
++          if (offset >= 0) break;
++        end
++        target = reference + FOUR_FIRST + offset;
++        repeat (ALIGN_LEAD) @(posedge hclk);
++        path_read_check(5 * 512 + 401);
++        wait (sent);
++      end
++    join
++    while (frame_queue.size() > 0 || frame_active) @(posedge clk);
++    wait_cycles(12);
++    read_drops(drops);
++    delta = drops - drops_seen;
++    drops_seen = drops;
++    sent_frames -= delta;
++    status_bit(seen);
++    if (delta > 0 && seen !== 1'b1) begin
++      fail($sformatf("offset %0d parity %0d: %0d drops, STATUS bit 1 reads %0d", FOUR_FIRST + offset, parity, delta, seen));
++    end
++  endtask
++
++  // Fill the event queues of every lane again and sweep the four requests against the read of lane 5, on
++  // both parities of the aligned edge, until each offset has had all four dropped. Each trial starts with
++  // DROP_SEEN clear, because the one before ended with a read of STATUS.
++  task automatic four_sweep();
++    longint start;
++    longint latest;
++    longint drops;
++    longint delta;
++    int offset;
++    int parity;
++    int idle_run;
++    int trials;
++    int feed_parity;
++    if (lanes < 7) begin
++      fail($sformatf("four-lane drops need lanes 4 to 6, and the block has %0d lanes", lanes));
++      return;
++    end
++    foreach (four_hits[p, k]) four_hits[p][k] = 0;
++    trials = 0;
++    feed_parity = 0;
++    for (int round = 0; round < 6 && !four_done(); round++) begin
++      flood_arm(0, start, latest);
++      expect_status(0, $sformatf("before four-lane flood %0d", round));
++      read_drops(drops_seen);
++      while (cycle < start - 512) wait_cycles(256);
++
++      // probe lane 4 until a message to it is dropped
++      forever begin
++        send(psc_frame(4 * 512, psc_word(PSC_NR, 0, 0, 0)));
++        while (frame_queue.size() > 0 || frame_active) @(posedge clk);
++        wait_cycles(12);
++        read_drops(drops);
++        if (drops > drops_seen) break;
++        if (cycle > latest + 2 * SWEEP_CYCLES) begin
++          fail($sformatf("four-lane flood %0d: no message to lane 4 dropped by cycle %0d", round, cycle));
++          break;
++        end
++      end
++      sent_frames -= drops - drops_seen;
++      drops_seen = drops;
++      note($sformatf("four-lane flood %0d: lane 4 drops by cycle %0d", round, cycle));
++
++      // Clear DROP_SEEN once here, since each trial ends with reads of CNT_DROPS and STATUS.
++      expect_status(1, "probe dropped");
++      idle_run = 0;
++      while (idle_run < 2 && !four_done()) begin
++        if (four_next(0, feed_parity) < 0 && four_next(1, feed_parity) < 0) feed_parity = 1 - feed_parity;
++        four_trial(feed_parity, offset, parity, delta);
++        trials++;
++        note($sformatf("four-lane trial: offset %0d parity %0d feed %0d, %0d drops", FOUR_FIRST + offset, parity,
++                       feed_parity, delta));
++        if (delta == 4) four_hits[parity][offset]++;
++        idle_run = (delta == 0) ? idle_run + 1 : 0;
++        feed_parity = 1 - feed_parity;
++      end
++      note($sformatf("four-lane flood %0d ended after %0d trials in all", round, trials));
++    end
++    for (int p = 0; p < 2; p++) begin
++      string line;
++      line = "";
++      for (int k = 0; k < FOUR_OFFSETS; k++) line = {line, four_hits[p][k] > 0 ? "D" : "-"};
++      note($sformatf("four-lane sweep parity %0d: %s", p, line));
++    end
++    if (!four_done()) fail("not every offset had four requests dropped");
++  endtask
++
++  // ------------------------------------------------------------------
 +
 +  task automatic test_drop_seen();
 +    logic [31:0] data;
@@ -727,6 +884,9 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +
 +    note("drops of two lanes in one cycle");
 +    pair_sweep();
++
++    note("drops of four lanes in one cycle");
++    four_sweep();
 +
 +    note("rst_n");
 +    lookup_drops("before rst_n");
