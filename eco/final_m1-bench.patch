@@ -164,7 +164,7 @@ diff -ruN a/tb/oam_tb_base.sv b/tb/oam_tb_base.sv
 diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 --- a/tb/oam_tb_drops.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/oam_tb_drops.sv	2026-12-26 10:31:36.993929071 +0000
-@@ -0,0 +1,734 @@
+@@ -0,0 +1,742 @@
 +// DROP_SEEN of metal revision 1
 +
 +  localparam logic [31:0] ID_METAL_1 = 32'h5A0A_0201;
@@ -674,16 +674,17 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +  // drops of four lanes counted in one cycle
 +
 +  // Lane 4 gets two-beat requests to disabled entries back to back, and two reads of its bank take two of
-+  // its lookup slots, so two records stay waiting in its lookup queue. Requests to lanes 4, 5, 6 and 0 then
-+  // follow back to back. The one to lane 4 waits behind its queue, a read of lane 5's bank takes the lookup slot
-+  // that lane 5's request wanted, and lane 6 takes its record a cycle later than lane 0, so where the
-+  // timing is right all four are read in one cycle and dropped in one step of CNT_DROPS.
++  // its lookup slots, so two records stay waiting in its lookup queue. Requests to lanes 4 and 5, one of
++  // lanes 6 and 7 and one of lanes 0 to 3 then follow back to back. The one to lane 4 waits behind its
++  // queue, a read of lane 5's bank takes the lookup slot that lane 5's request wanted, and lanes 4 to 7 take
++  // their records a cycle later than lanes 0 to 3, so where the timing is right all four are read in one
++  // cycle and dropped in one step of CNT_DROPS. The last two lanes are drawn at random, because the lane
++  // that the arbiter has just served has room in its event queue and can repeat from trial to trial.
 +  localparam int FOUR_FIRST = 9;
 +  localparam int FOUR_OFFSETS = 2;
 +  localparam int FOUR_FEED_ENTRY = 481;
 +
 +  int four_hits[2][FOUR_OFFSETS];
-+  int four_lanes[4] = '{4, 5, 6, 0};
 +
 +  // lowest offset without four drops for an aligned edge of this parity and a feed of that parity
 +  function automatic int four_next(int parity, int feed_parity);
@@ -706,16 +707,22 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +    bit feeding;
 +    bit sent;
 +    int feed_count;
++    int four_lanes[4];
 +    delta = 0;
 +    offset = -1;
 +    parity = 0;
++    read_drops(drops_seen);
++    four_lanes = '{4, 5, 6 + random.below(2), random.below(4)};
 +    target = -1;
 +    feeding = 0;
 +    sent = 0;
 +    feed_count = 0;
 +    fork
 +      begin
-+        // start the feed on a cycle of the chosen parity, then keep it back to back
++        // Start the feed after a random wait, on a cycle of the chosen parity, and keep it back to back. The
++        // wait moves each trial against the arbiter's turn, which otherwise repeats from trial to trial and
++        // leaves the same lane with room in its event queue every time.
++        wait_cycles(random.below(64));
 +        do @(negedge clk); while (frame_active || frame_queue.size() > 0 || cycle % 2 != feed_parity);
 +        feeding = 1;
 +        while (!sent) begin
@@ -763,7 +770,8 @@ diff -ruN a/tb/oam_tb_drops.sv b/tb/oam_tb_drops.sv
 +
 +  // Fill the event queues of every lane again and sweep the four requests against the read of lane 5, on
 +  // both parities of the aligned edge, until each offset has had all four dropped. Each trial starts with
-+  // DROP_SEEN clear, because the one before ended with a read of STATUS.
++  // DROP_SEEN clear, because the one before ended with a read of STATUS, and reads CNT_DROPS first so that
++  // the model knows the count at the clear.
 +  task automatic four_sweep();
 +    longint start;
 +    longint latest;
