@@ -1,8 +1,5 @@
 # Metal ECO route
 
-# Route only the touched nets of a metal ECO. Every other signal net's wires stand as obstructions and the
-# net itself goes, so that the router can neither move a held wire nor route any net but the touched ones.
-# This session is thrown away; its wiring of the touched nets is spliced into the patched layout.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -14,7 +11,9 @@ set file [open $::env(RESULTS_DIR)/6_0_touched.txt]
 foreach name [split [string trim [read $file]] "\n"] { dict set touched $name 1 }
 close $file
 
-# turn the held wiring into obstructions
+# Turn the held wiring into obstructions and remove its nets, so that the router can neither move a held
+# wire nor route any net but the touched ones. This session is thrown away, and its wiring of the touched
+# nets is spliced into the patched layout.
 set obstructions 0
 set removed 0
 foreach net [$block getNets] {

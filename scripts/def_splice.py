@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Splice nets between DEF files
-
-Writes TARGET with the NETS entries of the nets named in NAMES taken from SOURCE, and everything else as in
-TARGET. Fails if a named net is missing from either file.
-
-Usage: def_splice.py TARGET SOURCE NAMES OUT
-"""
+"""Splice nets between DEF files"""
 
 import re
 import sys
@@ -28,6 +22,9 @@ def net_entries(text):
 
 
 def main():
+    # Write OUT as TARGET with the NETS entries of the nets listed in NAMES taken from SOURCE.
+    if len(sys.argv) != 5:
+        sys.exit("usage: def_splice.py TARGET SOURCE NAMES OUT")
     target, source, names, out = sys.argv[1:5]
     head, target_entries, order, tail = net_entries(open(target).read())
     _, source_entries, _, _ = net_entries(open(source).read())

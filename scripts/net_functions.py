@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Net functions of a gate netlist
-
-Finds the nets of a flat gate netlist whose logic function equals a target function of register outputs, by
-simulating the combinational logic on biased random register states. The targets come from a JSON file:
-
-    {"variables": {"decode": "u_regs.state[0] & !u_regs.state[1] & !u_regs.state[2]", ...},
-     "bias": {"u_regs.state[2:0]": [1, 0.5], "u_regs.access_addr[15:6]": [0, 0.5]},
-     "targets": {"status_select": "decode & csr & !write & index1", ...}}
-
-A bias gives a bus a value with a probability, and random values otherwise. Each target is printed with the nets
-that equal it (+) or its complement (-), and the script fails when a target named in "required" has neither.
-
-Usage: net_functions.py NETLIST LIBERTY TARGETS.json [--patterns N] [--seed S] [--out FILE] [--tcl FILE]
-"""
+"""Net functions of a gate netlist"""
 
 import argparse
 import json
@@ -104,7 +91,8 @@ def parse_bus(name):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Find the nets whose function equals each target, by simulating "
+                                     "the logic on biased random register states.")
     parser.add_argument("netlist")
     parser.add_argument("liberty")
     parser.add_argument("targets")
@@ -117,6 +105,9 @@ def main():
     width = args.patterns
     ones = (1 << width) - 1
     generator = random.Random(args.seed)
+    # The targets file gives variables, biases and targets as expressions of register outputs, for example
+    # {"variables": {"decode": "u_regs.state[0] & !u_regs.state[1]"}, "bias": {"u_regs.state[2:0]": [1, 0.5]},
+    # "targets": {"status_select": "decode & csr & !write"}, "required": ["status_select"]}.
     spec = json.load(open(args.targets))
     cells = liberty_cells(args.liberty)
 

@@ -1,15 +1,10 @@
 # Spare cell check
-#
-# Holds a layout to the spare plan of the specification (Spare cells and metal revisions): complete clusters of
-# the nine kinds, fixed, their inputs on the cluster's tie nets and their outputs open, the count, and every
-# register within SPARE_REACH_UM of a cluster's centre. With SPARE_USED set, a cell that a metal change took
-# is listed and not held to the tie rules. SPARE_REMOVE names clusters to delete before the check, to show
-# that the check fails on a layout that lacks them.
 
 read_db $::env(CHECK_LAYOUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
+# A metal revision lists the spare cells that it took, which are not held to the tie rules.
 set allow_used [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
 set failures 0
 
@@ -41,6 +36,7 @@ proc spare_centre {block tag} {
     }
     return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
+# Delete the clusters that SPARE_REMOVE names, to see the check fail on a layout that lacks them.
 if {[info exists ::env(SPARE_REMOVE)]} {
     foreach name $::env(SPARE_REMOVE) {
         if {$name eq "nearest"} {
