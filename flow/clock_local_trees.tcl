@@ -69,3 +69,25 @@ foreach name [dict keys $spine_means] {
     puts [format "clock tree: %s was %.3f ns ahead of the latest spine, %s leaves %.3f ns" $name \
         [expr {$target - [dict get $spine_means $name]}] {*}$chosen]
 }
+
+# Bring each SRAM clock pin toward the registers' mean arrival: step the pin's tap down to the weaker buffer
+# that puts the pin nearest the mean. The balance of a spine counts each tap's own tree, but a pin at the
+# end of a long wire from the spine still came out up to 0.2 ns from the registers either way.
+estimate_parasitics -placement
+set register_mean [mean_of [dict values [clock_arrivals [register_clock_pins clk] clk slow]]]
+foreach tap [get_cells clk_tap_*_sram*] {
+    set name [get_full_name $tap]
+    set pins [clock_sinks_below [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == output"]]]
+    set first [mean_of [dict values [clock_arrivals $pins clk slow]]]
+    set chosen [list [get_property $tap ref_name] [expr {$first - $register_mean}]]
+    unset_dont_touch $tap
+    foreach cell $::env(CLOCK_SRAM_TAP_CELLS) {
+        replace_cell $tap $cell
+        set offset [expr {[mean_of [dict values [clock_arrivals $pins clk slow]]] - $register_mean}]
+        if {abs($offset) < abs([lindex $chosen 1])} { set chosen [list $cell $offset] }
+    }
+    replace_cell $tap [lindex $chosen 0]
+    set_dont_touch $tap
+    puts [format "clock tree: %s was %+.3f ns from the register mean, %s leaves %+.3f ns" $name \
+        [expr {$first - $register_mean}] {*}$chosen]
+}

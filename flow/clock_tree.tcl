@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] tie_padding.tcl]
+source [file join [file dirname [info script]] units.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -209,3 +210,6 @@ foreach cell $::trunk_cells {
 # step, since it first copies each clock inverter next to every register that the inverter drives.
 clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -no_inverters {*}$::env(CLOCK_BUILDER_OPTIONS)
 set ::env(CTS_ARGS) "-keep_tree $::env(CLOCK_BUILDER_OPTIONS)"
+
+# Let the trunk cells and the tree of hclk that stand in a unit region join it before legalization.
+puts "regions: [sanaga_join_regions $block] clock tree cells joined the region they stand in"

@@ -79,6 +79,25 @@ export FENCE_HEIGHT ?= 1150
 export MACRO_EDGE_GAP = 40
 export MOUTH_DEPTH ?= 342
 
+# Unit regions: each unit's registers are held to a box in its region of the bands through placement and
+# the clock tree (specification, Unit regions), so that a change of the netlist keeps the arrangement and
+# the clock taps.
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/unit_regions.tcl
+export UNIT_REGION_GAP = 10
+export BRIDGE_REGION_DEPTH = 75
+export PARSER_REGION_DEPTH = 110
+export MIDDLE_SLOT_REACH = 40
+export FREE_STRIP_WIDTH = 80
+export ENGINE_COLUMN_WIDTH = 110
+export UPDATE_REGION_DEPTH = 315
+# Hold each unit's registers at 40% density in a box at its region's centre, and leave its logic to the
+# placer. At 70% legalization ran short of sites, at 60% the grade missed setup by 1 ns, and at 50% it
+# missed by 0.03 ns with 13 slew misses, where 40% met both in every configuration.
+export REGISTER_DENSITY = 0.4
+# A register may stand this far outside its box in the routed layout, since the regions are dropped after the
+# repair that follows the clock tree and legalization after the later repairs moves cells a few sites.
+export REGION_TOLERANCE = 10
+
 # taps and power grid
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
@@ -99,7 +118,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/post_global_place.tcl
 export SPARE_SHARE = 0.02
 export SPARE_PLAN_REACH_UM ?= 190
 export SPARE_NETLIST = $(SANAGA_NETLIST)
-export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
+export SPARE_MOUTH_COLUMNS ?= B
+export SPARE_MOUTH_KEEPOUT ?= 60
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/port_nets.tcl
 
 # clock tree
@@ -120,6 +141,8 @@ export CLOCK_GATE_SPAN = 900
 export CLOCK_SPINE_SKEW = 0.03
 # Spine drivers, from the strongest, that can slow an early spine to the latest one
 export CLOCK_SPINE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+# Tap buffers, from the strongest to delay cells, that can bring an SRAM clock pin to the registers' mean arrival
+export CLOCK_SRAM_TAP_CELLS = sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 # The trunk has its own routing rule, so the builder gives its nets none
 export CLOCK_BUILDER_OPTIONS = -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -153,9 +176,7 @@ export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.03
 
-# 125 MHz grade
 # The core reset synchronizer is fixed at the centre of the core, where its output reaches every register
-# within the shorter period.
-ifeq ($(REV),grade)
+# within half the die. Left to the placer, it stood among the regions wherever room was left, up to
+# 1,100 um from the centre, and the reset's recovery paths took 1,900 repair buffers after the tree.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/reset_place.tcl
-endif

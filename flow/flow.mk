@@ -113,7 +113,7 @@ STAGE_HOOK_NAMES := $(sort $(foreach stage,synth floorplan place cts grt route f
 existing_files = $(filter-out $(patsubst %/.,%,$(wildcard $(addsuffix /.,$(1)))),$(wildcard $(1)))
 setting_files = $(call existing_files,$(foreach name,$(1),$($(name))))
 # The procedures that hooks source are digested by every stage.
-HOOK_LIBRARY := $(addprefix flow/,macros.tcl tie_padding.tcl port_buffers.tcl spares.tcl base_seed.tcl clock_arrivals.tcl clock_local_trees.tcl \
+HOOK_LIBRARY := $(addprefix flow/,macros.tcl units.tcl tie_padding.tcl port_buffers.tcl spares.tcl clock_arrivals.tcl clock_local_trees.tcl \
 	opening_overflow.tcl scan_trace.tcl)
 LAYOUT_INPUTS = $(call setting_files,$(filter-out $(STAGE_HOOK_NAMES),$(CONFIG_NAMES))) $(FLOW_SDC) \
 	$(SRAM_REPAIR_LIBS) $(SRAM_FLOW_LEFS) $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/$(PLATFORM) \
@@ -125,7 +125,7 @@ FORCE:
 
 
 .PHONY: handoff
-.PHONY: synth floorplan place place-timing path-classes grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization spare-check spare-check-fault metal flow-clean-all views floorplan-check utilization power-sources picture early equivalence equivalence-final flow-clean
+.PHONY: synth floorplan place place-timing path-classes grt cts route-grt route eco final gds final-picture scan-shift reset-x port-skew clock-tree-check final-utilization spare-check spare-check-fault metal flow-clean-all views floorplan-check floorplan-check-fault regions-picture utilization power-sources picture early equivalence equivalence-final flow-clean
 
 .PHONY: synthesis
 synthesis: $(SYNTH_NETLIST)
@@ -223,6 +223,22 @@ floorplan-check:
 	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
 	$(PNR_SCRIPT) scripts/floorplan_check.tcl
 
+# See the floorplan check fail on a layout with a register moved out of its region, and with a register of
+# a lane's clock gate moved away from the others.
+floorplan-check-fault:
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for fault in region gate; do \
+		if CHECK_LAYOUT=$(CHECK_LAYOUT) FLOORPLAN_FAULT=$$fault CHECK_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+			$(PNR_SCRIPT) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check_$$fault.log 2>&1; then \
+			echo "floorplan check fault: the check passed with the $$fault fault"; status=1; \
+		else \
+			verdict=$$([ $$fault = region ] && echo regions || echo gates); \
+			grep "check: $$verdict *MISS" $(CHECK_DIR)/floorplan_check_$$fault.log || { echo "floorplan check fault: no $$verdict miss with the $$fault fault"; status=1; }; \
+		fi; \
+	done; \
+	exit $$status
+
 utilization:
 	UTIL_LAYOUT=$(CHECK_LAYOUT) UTIL_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
 	$(PNR_SCRIPT) scripts/utilization.tcl
@@ -246,6 +262,17 @@ picture: $(RESULTS)/3_place.def
 # The picture of the final layout for the README, from the final DEF.
 final-picture: final
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(REPORTS)/6_final.png \
+	PICTURE_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+	klayout -zz -r scripts/layout_picture.py
+
+# The final layout with the register boxes of the unit regions drawn, for the run records.
+regions-picture:
+	mkdir -p $(CHECK_DIR)
+	CHECK_LAYOUT=$(FINAL_ODB) REGION_BOXES_OUT=$(abspath $(CHECK_DIR))/region_boxes.txt \
+	CHECK_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+	$(PNR_SCRIPT) scripts/floorplan_check.tcl > $(CHECK_DIR)/regions_picture.log 2>&1 || true
+	test -s $(CHECK_DIR)/region_boxes.txt
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(REPORTS)/6_final_regions.png PICTURE_BOXES=$(CHECK_DIR)/region_boxes.txt \
 	PICTURE_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
 	klayout -zz -r scripts/layout_picture.py
 

@@ -1,8 +1,5 @@
 # Buffers on the test control ports
 
-source [file join [file dirname [info script]] base_seed.tcl]
-base_seed -timing_driven -density $::env(PLACE_DENSITY)
-
 # The stock port buffering passes over inputs under case analysis, so put a buffer beside the pins of
 # scan_en and test_mode here. Repair then builds the scan enable's tree behind it.
 set block [ord::get_db_block]

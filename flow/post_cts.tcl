@@ -1,6 +1,10 @@
 # Trees below the taps, and timing repair on the built tree
 
 source [file join [file dirname [info script]] clock_local_trees.tcl]
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] units.tcl]
+set block [ord::get_db_block]
+puts "regions: [sanaga_join_regions $block] clock tree cells joined the region they stand in"
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the tree's mean arrival.
@@ -27,5 +31,10 @@ foreach corner {slow fast} {
 # tenths of a nanosecond of the mean arrival, either side, and their budgets count from that mean.
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
+puts "regions: [sanaga_join_regions $block] repair cells joined the region they stand in"
 detailed_placement
 check_placement -verbose
+
+# Drop the unit regions, which have placed the units and their trees. The repairs after routing add cells
+# of no group, which legalization would push out of every region.
+sanaga_drop_regions $block

@@ -1,8 +1,5 @@
 # Scan chain stitching by location
 
-source [file join [file dirname [info script]] base_seed.tcl]
-base_seed -skip_io -density $::env(PLACE_DENSITY)
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16

@@ -1,13 +1,4 @@
 # Spare cells
-#
-# Insert clusters of spare cells after global placement, by the plan of the specification (Spare cells and
-# metal revisions): about SPARE_SHARE of the synthesized cells, in clusters of eleven, shared among the
-# bands, channels and end strips of the floorplan in proportion to their registers, placed within each
-# region by k-means over its registers, with more clusters where a register would lie farther than
-# SPARE_PLAN_REACH_UM from the nearest one. Each cluster is fixed on two rows next to its centre. Its gate
-# inputs, and the spare flop's clock and data, are tied to the cluster's tie cell, whose other output holds
-# the flop's reset inactive; the outputs are left open. Gates and tie cells are dont_touch; the flop is not,
-# since the clock tree builder stops on a dont_touch flop. Nothing here joins a scan chain or a clock net.
 
 source [file join [file dirname [info script]] macros.tcl]
 
@@ -320,6 +311,28 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# Keep the clusters SPARE_MOUTH_KEEPOUT away from the mouths of the channels of SPARE_MOUTH_COLUMNS, which
+# the trial route shows as the busiest crossings of the floorplan, so that no spare takes their tracks.
+set keepout [expr {round($::env(SPARE_MOUTH_KEEPOUT) * $dbu)}]
+foreach channel [sanaga_channels] {
+    lassign $channel column x0 y0 x1 y1
+    if {$column ni $::env(SPARE_MOUTH_COLUMNS)} continue
+    set y0 [expr {round($y0 * $dbu) - $halo}]
+    set y1 [expr {round($y1 * $dbu) + $halo}]
+    foreach mouth [list [expr {round($x0 * $dbu)}] [expr {round($x1 * $dbu)}]] {
+        lappend obstacles [list [expr {$mouth - $keepout}] $y0 [expr {$mouth + $keepout}] $y1]
+    }
+}
+
+# Keep every cluster cell wholly inside a unit region or wholly outside it: legalization fails on a cell
+# across a region's edge.
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        lappend obstacles [list [expr {$x0 - 1}] $y0 [expr {$x0 + 1}] $y1] [list [expr {$x1 - 1}] $y0 [expr {$x1 + 1}] $y1] \
+            [list $x0 [expr {$y0 - 1}] $x1 [expr {$y0 + 1}]] [list $x0 [expr {$y1 - 1}] $x1 [expr {$y1 + 1}]]
+    }
+}
 foreach box $obstacles {
     lassign $box x0 y0 x1 y1
     foreach row $rows {
@@ -456,6 +469,7 @@ foreach centre $centres region $centre_regions {
                 }
                 $iterm connect [expr {[$mterm getName] eq "RESET_B" ? $hi : $lo}]
             }
+            # Leave the flop free of dont_touch, since the clock tree builder stops on a dont_touch flop.
             if {$kind ne "dfrtp_1"} {
                 $inst setDoNotTouch 1
             }
