@@ -42,6 +42,7 @@ step equivalence make equivalence-final THREADS="$threads"
 
 # floorplan and scan targets on the final layout
 step floorplan make floorplan-check THREADS="$threads"
+step floorplan-fault make floorplan-check-fault THREADS="$threads"
 step utilization scripts/listed.sh utilization make final-utilization THREADS="$threads"
 
 # macros, supplies, routing, antennas, constraints and slack of the final layout; misses fail unless listed

@@ -2,6 +2,7 @@
 
 set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
 source [file join $flow_dir macros.tcl]
+source [file join $flow_dir units.tcl]
 source [file join $flow_dir scan_trace.tcl]
 
 # Read the layout, a database or a DEF with its LEF files.
@@ -229,6 +230,147 @@ foreach inst $cells {
     if {$x >= $ex0 && $x <= $ex1 && $y >= $ey0 && $y <= $ey1} { incr inside }
 }
 verdict engine [expr {![llength $blocked]}] [format "area {%.0f %.0f %.0f %.0f} overlaps {%s}; %d of %d engine cells in it" {*}$engine $blocked $inside $total]
+
+# unit regions
+# Read each register's unit from its name and hold it to its unit's region of the plan, less the registers
+# that stand by their pins. A register may stand REGION_TOLERANCE outside its region, as far as the
+# legalization of the tree and the repairs moves a cell.
+set tolerance $::env(REGION_TOLERANCE)
+set plan [sanaga_register_boxes $block [sanaga_unit_regions] $::env(REGISTER_DENSITY)]
+set region_of [dict create]
+foreach entry $plan {
+    lassign $entry name units boxes
+    foreach unit $units { dict set region_of $unit [list $name $boxes] }
+}
+set port_registers [sanaga_port_registers $block]
+
+# Move one register of the parser, or one behind a lane's clock gate, to the far corner of the core, to see
+# each part of the check fail.
+set fault [expr {[info exists ::env(FLOORPLAN_FAULT)] ? $::env(FLOORPLAN_FAULT) : ""}]
+set moved ""
+if {$fault eq "region"} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match u_parser.* [$inst getName]] && [$master isSequential] && ![string match $::env(CLOCK_GATE_CELLS) [$master getName]] \
+            && $inst ni $port_registers} {
+            set moved $inst
+            break
+        }
+    }
+} elseif {$fault eq "gate"} {
+    foreach inst [$block getInsts] {
+        if {![string match g_lane* [$inst getName]] || ![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} continue
+        set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+        while {$moved eq "" && [llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$load getMaster] isSequential]} {
+                    set moved $load
+                    break
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+        break
+    }
+}
+if {$fault ne ""} {
+    if {$moved eq ""} {
+        puts "check: fault $fault found no register to move"
+        exit 1
+    }
+    $moved setLocation [expr {round($core_x1 * $dbu) - 20000}] [expr {round($core_y0 * $dbu) + 20000}]
+    puts "check: fault, [$moved getName] moved to the south-east corner"
+}
+
+set outside {}
+set held [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || $inst in $port_registers} continue
+    set unit [sanaga_register_unit [$inst getName]]
+    if {$unit eq "" || ![dict exists $region_of $unit]} continue
+    lassign [dict get $region_of $unit] name boxes
+    lassign [microns [$inst getBBox] $dbu] ix0 iy0 ix1 iy1
+    set x [expr {($ix0 + $ix1) / 2}]
+    set y [expr {($iy0 + $iy1) / 2}]
+    set off inf
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set off [expr {min($off, max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0))}]
+    }
+    dict incr held $name
+    if {$off > $tolerance} { lappend outside [format "%s %.0f um off %s" [$inst getName] $off $name] }
+}
+if {[info exists ::env(REGION_BOXES_OUT)]} {
+    set file [open $::env(REGION_BOXES_OUT) w]
+    foreach entry $plan {
+        lassign $entry name units boxes
+        foreach box $boxes { puts $file "$name $box" }
+    }
+    close $file
+}
+foreach entry $plan {
+    lassign $entry name units boxes
+    puts [format "check: region %-9s %4d registers in %s" $name [expr {[dict exists $held $name] ? [dict get $held $name] : 0}] \
+        [join [lmap box $boxes { format "{%.0f %.0f %.0f %.0f}" {*}$box }] " and "]]
+}
+verdict regions [expr {![llength $outside] && [dict size $held] == [llength $plan]}] \
+    "[tcl::mathop::+ {*}[dict values $held]] registers in [dict size $held] of [llength $plan] regions, [llength $outside] more than $tolerance um outside ([lrange $outside 0 2])"
+
+# Follow each clock gate's output through the clock buffers to its registers, and hold their spread (the
+# width plus the height of their bounding box) to the width plus the height of the gate's region, with the
+# tolerance on each side. A gate of no region is held to the span above which the clock tree feeds a gate
+# from its spine driver.
+set wide {}
+set gates 0
+set widest_gate 0
+foreach inst [$block getInsts] {
+    if {![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} continue
+    set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    set xs {}
+    set ys {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isSequential]} {
+                lassign [microns [$load getBBox] $dbu] lx0 ly0
+                lappend xs $lx0
+                lappend ys $ly0
+            } elseif {[regexp {__(clk)?(buf|inv)} [$master getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    if {![llength $xs]} continue
+    incr gates
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set unit [sanaga_register_unit [$inst getName]]
+    set limit $::env(CLOCK_GATE_SPAN)
+    if {[dict exists $region_of $unit]} {
+        set boxes [lindex [dict get $region_of $unit] 1]
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+        set limit [expr {$x1 - $x0 + $y1 - $y0 + 4 * $tolerance}]
+    }
+    set widest_gate [expr {max($widest_gate, $spread)}]
+    if {$spread > $limit} { lappend wide [format "%s %.0f um (%.0f um)" [$inst getName] $spread $limit] }
+}
+verdict gates [expr {$gates > 0 && ![llength $wide]}] [format "%d clock gates, widest spread %.0f um, %d further than their region allows (%s)" \
+    $gates $widest_gate [llength $wide] [lrange $wide 0 2]]
 
 # pins by edge
 set west [lindex [sanaga_column_box A] 2]

@@ -1,7 +1,5 @@
 # Layout picture
 
-# Draw the macros and the standard-cell density of a placed or routed DEF into a small PNG, as make picture
-# asks KLayout to. Fill, taps, decap and the vias of the routing are left out of the density.
 import os
 import re
 
@@ -91,6 +89,16 @@ if "PICTURE_NETS" in os.environ:
                 last = (x, y)
     print(f"picture: {len(segments)} wire segments of {len(wanted)} nets")
 
+# Optional outlines: the boxes listed in the file PICTURE_BOXES, one "name x0 y0 x1 y1" in microns a line.
+outlines = []
+if "PICTURE_BOXES" in os.environ:
+    with open(os.environ["PICTURE_BOXES"]) as text:
+        for line in text:
+            fields = line.split()
+            if len(fields) == 5:
+                outlines.append(pya.DBox(*(float(value) for value in fields[1:])))
+    print(f"picture: {len(outlines)} outlined boxes")
+
 # Draw a fresh layout: the die outline, one layer for the macros and one for each density shade.
 picture = pya.Layout()
 picture.dbu = dbu
@@ -108,6 +116,9 @@ for points in marks.values():
     x = sum(point[0] for point in points) / len(points)
     y = sum(point[1] for point in points) / len(points)
     cell.shapes(mark_layer).insert(pya.DBox(x - mark_half, y - mark_half, x + mark_half, y + mark_half).to_itype(dbu))
+outline_box_layer = picture.layer(5, 0)
+for box in outlines:
+    cell.shapes(outline_box_layer).insert(box.to_itype(dbu))
 wire_half = float(os.environ.get("PICTURE_WIRE_UM", "1.5")) / 2
 for (x0, y0), (x1, y1) in segments:
     box = pya.DBox(min(x0, x1) - wire_half, min(y0, y1) - wire_half, max(x0, x1) + wire_half, max(y0, y1) + wire_half)
@@ -151,6 +162,7 @@ for number, (_, colour) in enumerate(SHADES):
 show(2, MACRO_COLOR, "#1f3560", 0)
 show(3, "#10a040", "#0a6028", 0)
 show(4, "#d01070", "#d01070", 0)
+show(5, "#ffffff", "#10803a", 1)
 show(1, "#ffffff", "#000000", 1)
 view.max_hier()
 window = die.to_dtype(dbu).enlarged(20.0, 20.0)
