@@ -418,3 +418,82 @@ The testbench of metal revision 1 was written from the specification by an engin
 It found one gap that stays open: a copy of the RTL in which the clear ignores whether the request was abandoned passes the testbench.
 From the ports, a ``STATUS`` read cut by ``hresetn`` may or may not have been performed, and the cut at which an abandoned read would differ is one clock cycle wide and not defined at the ports, so no test from the specification alone tells the two apart.
 The testbench also judges bit 1 from the counter reads around each ``STATUS`` read, not from the cycle of the drop, so a test that never reads ``CNT_DROPS`` checks the bit only through the ``STATUS`` read that each counter check adds.
+
+Review of the unit regions
+--------------------------
+
+The specification's subsection Unit regions, with the floorplan, the clock tree and the spare plan that it touches, was reviewed in the same way before the layouts of release 1.4 were signed off, from the requirements and the specification alone.
+The review placed every macro and channel from the text, recomputed each region's edges against the bands, halos, strips and switchover tables, and worked the gate spreads, the clock tree's bands and the spare keep-out through them.
+It found the regions clear of the macros and of each other, the 10 um tolerance consistent with the flow, and room left for the cells of no unit.
+It could not check the register counts, the macros' pin faces in the kit's views, or how the placer treats regions.
+The plan that it read had a central region of two boxes across column B for the arbiter, the register unit and the time base, which the layouts then removed (finding U1).
+
+.. list-table:: Findings of the unit region review
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - The central region's band 1 box had no stated height; with the height that the lane figures implied, its register box came out 11 um wide, narrower than one scan flop
+     - The central region is gone: the register unit has a region of its own in band 2, and the arbiter and the time base have none, after three ways of holding them overflowed column B's middle channel; every region is given by its coordinates
+     - The floorplan check's region lines in runs signoff-17, final-9 and grade-9; the run record of release 1.4
+   * - U2
+     - medium
+     - A parser gate spread of 90 um implied a box for about ten registers, fewer than the parser holds
+     - The spread of each gate follows from its unit's box as placed, which the table gives from the run
+     - The floorplan check's gate verdict in every configuration
+   * - U3
+     - medium
+     - The clock tree section still had the parser's record gate and a lane queue's gate spread over 900 um and fed from their spine drivers
+     - The section says that until release 1.3 they did and that with the regions no gate does; a gate of a unit without a region is held to 900 um
+     - The floorplan check's gate verdict
+   * - U4
+     - medium
+     - Nothing forces the access bus into column B's middle channel, since every monotone route from the bridge to the register unit is equally long
+     - Accepted: the router chooses the channel by its load. The regions remove what crowded the top channel's east mouth in release 1.3 (registers that drifted north and cells standing in the channel), and software reaches the path banks and switchover tables through port 0 alone, so no access ends at port 1 in that mouth
+     - The trial route's count at each channel mouth and the overflow by region in the run record of release 1.4
+   * - U5
+     - medium
+     - Lanes 4 to 7 do not stand at their write ports, whose address and controls face band 1, and lanes 4 and 7 stand beside PB5 and PB6 since the switchover tables take band 2 beside PB4 and PB7
+     - The text says so and counts the nine nets a lane that cross column B. Column B turned to face band 2 was tried with the regions and overflowed by 12,222 tracks, so its orientation stays
+     - The run record of release 1.4
+   * - U6
+     - medium
+     - The spare cover is planned before the new keep-out of column B's mouths moves a cluster, so a register counted as covered can end up to 220 um from every cluster
+     - Accepted as a weakness: the plan keeps its 10 um allowance, and the reach is measured on every routed layout, which fails over 200 um
+     - ``make spare-check`` in every configuration
+   * - U7
+     - medium
+     - The text could be read as keeping a unit's own logic out of its own box
+     - The text says that only the registers are members, and that every cell of no group standing in a box at legalization, the unit's logic included, joins it
+     - ``flow/pre_detail_place.tcl`` and the post-tree hooks, whose join counts the logs print
+   * - U8
+     - medium
+     - A check that takes units by name alone would hold the parser's port registers, which stand by their pins, to the parser's box
+     - The check excludes exactly the registers that the flow leaves out, by the same procedure
+     - ``make floorplan-check``, and its fault target
+   * - U9
+     - low
+     - The revision byte's registers could move between the two central boxes and shift the clock regions of both bands
+     - Settled by U1: the register unit has one box
+     - The floorplan check's region lines
+   * - U10
+     - low
+     - "``R180`` or ``MX``" for the northernmost macros could be read as allowing ``R180`` in columns B and C, which would turn their write ports away from their strips
+     - The text names ``R180`` for column A and ``MX`` for columns B and C
+     - The floorplan check's macro verdict
+   * - U11
+     - low
+     - The channel widths of 100.7, 80.0 and 142.1 um cannot all hold the 6.9 um grid, and the bands miss 0.4 um of the core
+     - The text gives the placed widths (100.96, 80.26 and 142.36 um) and says that the columns are snapped to the sites
+     - The floorplan check's channel verdict
+   * - U12
+     - low
+     - Several region descriptions could be read two ways ("315 um below SW0", "40 um beyond the middle channel")
+     - The table gives each region's coordinates and the text its derivation
+     - The floorplan check's region lines

@@ -475,8 +475,9 @@ Every region has a tap for its registers and one for its clock gates, each at th
 In band 2 the spine stops at the inner faces of SW0 and SW1, about 530 um each way from the middle, and the few sinks beyond the tables are reached by their taps' trees through the gaps beside the tables.
 The tree builder makes the trees behind the clock gates first and then the local trees below the taps, so that it clocks each gate earlier than the plain registers by the delay behind the gate.
 It then balances the taps of each spine against each other by a delay buffer in front of each early tap, which cuts the spine into short nets.
-Last, each early spine's driver is stepped down to the weaker inverter (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``) that brings its registers' mean arrival nearest the latest spine's.
-Two clock gates whose registers spread over more than 900 um (the parser's record and one lane queue's first place) hang from their spine driver, a level above the taps, because the tree behind each of them is a level deeper than a tap's.
+Then each early spine's driver is stepped down to the weaker inverter (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``) that brings its registers' mean arrival nearest the latest spine's.
+Last, each SRAM clock pin's tap is stepped down to the weaker buffer or delay buffer (``buf_12`` to ``buf_4``, ``clkdlybuf4s15_2`` to ``clkdlybuf4s50_2``) that brings the pin nearest the registers' mean arrival, because a pin at the end of a long wire from the spine came out up to 0.25 ns from the registers after the spine's balance.
+A clock gate whose registers spread over more than 900 um would hang from its spine driver, a level above the taps, because the tree behind it is a level deeper than a tap's. Until release 1.3 the parser's record gate and one lane queue's first place did, and with the unit regions (Floorplan) no gate does.
 
 .. table:: Levels of the tree of ``clk``
 
@@ -627,10 +628,10 @@ Twelve large and two small macros take 3.821 mm2.
 
 The die is 2,926 by 2,090 um (1.4:1), with a core 20 um inside it.
 The columns stand 40 um inside the core, because the end macros have pins on their outer faces too, and the rows in a 40 um strip are tall enough for taps and the buffers that drive those pins.
-Four macros of 416.54 um in the 1,970 um between those gaps leave 302 um for three channels in each column, after each top edge is snapped to the routing grid.
-Columns A and C split it evenly (100.7 um each).
-Column B carries all the traffic between the bands, most of it at mid-height where the parser, the registers and the engine meet, so its middle channel is 142.1 um and its outer two 80.0 um; the outer ones route at most 155 tracks without overflow.
-The 836.3 um left across the core for the two bands is split 36 to 64, so that band 2 holds a switchover table (455.3 um) with 34 um on its west and 46 um on its east for the wires that run round the table to its write port; the west gap keeps rows tall enough for taps inside the halos.
+Four macros of 416.54 um in the 1,970 um between those gaps leave 302.9 um for three channels in each column, after each top edge is snapped to the routing grid.
+Columns A and C split it evenly (100.96 um each).
+Column B carries all the traffic between the bands, most of it at mid-height where the parser, the registers and the engine meet, so its middle channel is 142.36 um and its outer two 80.26 um; the outer ones route at most 155 tracks without overflow.
+The 836.3 um left across the core for the two bands, after the columns are snapped to the sites, is split 36 to 64, so that band 2 holds a switchover table (455.3 um) with 34 um on its west and 46 um on its east for the wires that run round the table to its write port; the west gap keeps rows tall enough for taps inside the halos.
 Top edges sit 1.2 um above a multiple of the 6.9 um routing grid, which keeps the pins of each face reachable.
 
 A horizontal signal needs about 0.7 um of channel height after the layer adjustments, so a 100 um channel carries about 140 signals across a column.
@@ -640,9 +641,70 @@ A further 60 um beside each column's pin face is kept free of cells for the writ
 Cells are spread to a density of 35%.
 The channel widths, the blockages and the density were set from the congestion of the global route, as the run record of the global-route overflow describes.
 
+Unit regions
+~~~~~~~~~~~~
+
+Each unit's registers are held to a region of the floorplan through placement and the clock tree, so that a change of the netlist (a revision, the grade, the spare cells or the revision byte) leaves the arrangement, the clock tree's sinks and the traffic through the channels as they were.
+Without regions every such change gave a new arrangement: in release 1.3 the revision byte alone spread the parser's gated record registers over 2,957 um, and in the final revision the register unit's registers moved into band 1 while the base kept them in band 2.
+
+The regions follow the data flow.
+Lanes 0 to 3 stand in band 1 over their banks, each reaching half way into the channel that its bank's read port faces.
+Lanes 4 to 7 stand in band 2 in bank order, but the switchover tables take band 2 beside PB4 and PB7, so lane 4 stands beside PB5 and lane 7 beside PB6, and their read data leave column B's top and bottom channels at the east mouths.
+Column B's write ports face band 1 (the table of orientations below), so the write address and controls of lanes 4 to 7, nine nets a lane, cross column B to the strip along its west face.
+The parser stands level with column B's middle channel, where its records leave along band 1 for lanes 0 to 3 and through the channel for lanes 4 to 7.
+The register unit stands in band 2 east of the middle channel's mouth, and the access bus from the bridge at the north end of band 1 runs to it across column B.
+The engine and the update unit stand against column C between the switchover tables, the update unit nearest SW0.
+The arbiter and the time base have no region, and an 80 um strip of band 1 along column B beside lanes 1 and 2 and the parser, and the west half of band 2's middle slot, are left free for them.
+They serve every lane of both bands, and each of three ways of holding them gave more overflow in column B's middle channel than the placer's own choice (run record of release 1.4): the events and ticks of one band then reach them through the channel, and the repair fills it with buffers.
+Held between the other units, they settle in the same places in every configuration, about 70% of the arbiter's registers in band 2 and two thirds of the time base's in band 1.
+
+.. table:: Unit regions (coordinates in um; base layout)
+
+   ==========  ============  ==========================================  ==========================================
+   Region      Unit          Region                                      Register box, run signoff-17
+   ==========  ============  ==========================================  ==========================================
+   bridge      ``u_bridge``  REG_bridge                                  BOX_bridge
+   lane0       lane 0        REG_lane0                                   BOX_lane0
+   lane1       lane 1        REG_lane1                                   BOX_lane1
+   parser      ``u_parser``  REG_parser                                  BOX_parser
+   lane2       lane 2        REG_lane2                                   BOX_lane2
+   lane3       lane 3        REG_lane3                                   BOX_lane3
+   lane4       lane 4        REG_lane4                                   BOX_lane4
+   lane5       lane 5        REG_lane5                                   BOX_lane5
+   lane6       lane 6        REG_lane6                                   BOX_lane6
+   lane7       lane 7        REG_lane7                                   BOX_lane7
+   regs        ``u_regs``    REG_regs                                    BOX_regs
+   update      ``u_update``  REG_update                                  BOX_update
+   engine      ``u_engine``  REG_engine                                  BOX_engine
+   ==========  ============  ==========================================  ==========================================
+
+The regions are derived from the macro places by ``flow/units.tcl``.
+Band 1's regions span x from 8 um halo and 60 um strip east of column A to 8 um halo and 60 um strip west of column B, less the free strip beside lanes 1 and 2 and the parser, and band 2's from 8 um east of column B to the halo and strip west of column C, less the 110 um column of the update unit and the engine.
+Neighbouring regions keep 10 um apart.
+The bridge takes band 1 from 75 um below the top of PB0 to the core edge, the parser 110 um of band 1 centred on column B's middle channel, and the register unit the east half of a middle slot of band 2 that reaches 40 um beyond column B's middle channel north and south.
+Lanes 4 and 5 share band 2 between the middle slot and SW0, lanes 6 and 7 between SW1 and the middle slot, and the update unit takes the 315 um below SW0.
+Each region is then shrunk onto the sites and rows.
+
+Within its region each unit's registers are held in a box at the region's centre, scaled from the region in both directions so that it holds them at 40% density.
+Only the registers belong to the box, and the unit's logic and buffers are left to the placer, which puts them round the box or between units where the wires are shortest.
+Holding the logic as well was tried first: it fixes the logic between two units to one side of column B, and column B's middle channel then carried 430 to 660 nets at each mouth, against about 270, with 900 to 2,700 tracks of overflow in the trial route.
+The registers are about 60% of the cell area and are the clock tree's sinks, so holding them holds the arrangement and the taps.
+
+Registers that stand by their pins belong to no region, by the same rule in the flow and in the check: the SRAM wrappers' registers (``*.u_bank.*``) beside their macro, the registers next to a port (those whose data input an input port reaches, or whose output drives an output port, through buffers and inverters alone, the scan ports left out), the reset synchronizer, and the spare flops.
+The flow makes the regions after macro placement (``flow/unit_regions.tcl``) and keeps them through placement, the clock tree and the repair that follows the tree.
+Legalization keeps every cell that is not a member out of a region, so before each legalization the cells of no group that the repairs and the tree builder put wholly inside a box, and the spare clusters inside one, join that box.
+The regions are removed after the repair that follows the tree, and the later repairs move no register by more than a few sites.
+
+A clock gate's registers lie in its unit's box, so the largest spread allowed for a gate (the width plus the height of the smallest box round its registers) is the width plus the height of its unit's box, plus 40 um for the tolerance below on either side.
+That is GATE_LANES um for the lanes and GATE_PARSER um for the parser's record gate, and no gate comes near the 900 um above which the clock tree feeds a gate from its spine driver.
+A gate of the arbiter or the time base, which have no region, is held to those 900 um.
+
+``make floorplan-check`` holds each routed layout to the plan: every register of a unit with a region at most 10 um outside its box, and every clock gate's registers within the spread above.
+``make floorplan-check-fault`` sees the check fail on a layout with one register of the parser moved out of its box, and with one register of a lane's clock gate moved to the far corner of the core.
+
 Column A's path banks are placed mirrored (``MY``) so that port 0's side pins face band 1, and column B's and the group tables unmirrored (``R0``), so that column B's face band 1 too and the group tables' face the engine.
 Every port 1 faces a channel, where its capture registers sit, because its read-data pins may drive only 27.6 fF.
-The northernmost macro of each column is therefore turned (``R180`` or ``MX``) and the others are upright, and the faces toward the core edge carry port 0.
+The northernmost macro of each column is therefore turned (``R180`` in column A, ``MX`` in columns B and C) and the others are upright, and the faces toward the core edge carry port 0.
 SW0 (``R180``) and SW1 (``MY``) are placed with port 1 facing band 2.
 
 Pins
@@ -1387,6 +1449,7 @@ The plan follows the registers of each placed layout:
 2. A greedy cover comes first. While any register lies more than 190 um from every planned cluster, a cluster goes to the register, among those not yet covered that lie within 190 um of the farthest one, that stands nearest to their centroid, so that no cluster stands over a macro.
 3. Clusters left to reach the 2% count go to the regions of the floorplan (band 1, band 2, and in each column the channels and the two end strips) in proportion to each region's registers, by the largest remainder, and stand at the k-means centres of the region's registers with its covering clusters held.
 4. Each cluster takes the pair of rows with free sites that lies nearest to its centre. Its cells pass over the taps in those rows, stay out of the macro halos and off every fixed cell, and the tie cell keeps a free site on each side (npc.2). Clusters may stand in the soft-blocked channels, where the capture registers of each macro's port 1 are, since those registers need spares within reach too.
+5. No cluster stands within 60 um of a mouth of column B's channels, which carry the traffic between the bands and are the busiest openings of the trial route, and no cluster cell stands across the edge of a unit region's register box, since legalization fails on such a cell. A cluster inside a box joins the box like any other cell of no unit.
 
 The target is that every register of the routed layout lies at most 200 um from the centre of a cluster, in a straight line between cell centres.
 The 10 um between the plan's 190 um and the target allows for the moves of detailed placement.
