@@ -661,21 +661,21 @@ Held between the other units, they settle in the same places in every configurat
 .. table:: Unit regions (coordinates in um; base layout)
 
    ==========  ============  ==========================================  ==========================================
-   Region      Unit          Region                                      Register box, run signoff-17
+   Region      Unit          Region (x, y)                               Register box, run signoff-17 (x, y)
    ==========  ============  ==========================================  ==========================================
-   bridge      ``u_bridge``  REG_bridge                                  BOX_bridge
-   lane0       lane 0        REG_lane0                                   BOX_lane0
-   lane1       lane 1        REG_lane1                                   BOX_lane1
-   parser      ``u_parser``  REG_parser                                  BOX_parser
-   lane2       lane 2        REG_lane2                                   BOX_lane2
-   lane3       lane 3        REG_lane3                                   BOX_lane3
-   lane4       lane 4        REG_lane4                                   BOX_lane4
-   lane5       lane 5        REG_lane5                                   BOX_lane5
-   lane6       lane 6        REG_lane6                                   BOX_lane6
-   lane7       lane 7        REG_lane7                                   BOX_lane7
-   regs        ``u_regs``    REG_regs                                    BOX_regs
-   update      ``u_update``  REG_update                                  BOX_update
-   engine      ``u_engine``  REG_engine                                  BOX_engine
+   bridge      ``u_bridge``  771 to 936, 1956 to 2070                    818 to 890, 1988 to 2037
+   lane0       lane 0        771 to 936, 1569 to 1945                    794 to 914, 1621 to 1893
+   lane1       lane 1        771 to 846, 1112 to 1556                    771 to 846, 1112 to 1556
+   parser      ``u_parser``  771 to 846, 993 to 1099                     788 to 829, 1017 to 1074
+   lane2       lane 2        771 to 846, 533 to 979                      771 to 846, 533 to 979
+   lane3       lane 3        771 to 936, 22 to 522                       802 to 906, 114 to 430
+   lane4       lane 4        1696 to 2035, 1376 to 1575                  1744 to 1986, 1406 to 1545
+   lane5       lane 5        1696 to 2035, 1167 to 1365                  1743 to 1987, 1197 to 1336
+   lane6       lane 6        1696 to 2035, 726 to 922                    1743 to 1987, 753 to 895
+   lane7       lane 7        1696 to 2035, 517 to 713                    1743 to 1987, 547 to 683
+   regs        ``u_regs``    1870 to 2035, 936 to 1156                   1874 to 2031, 941 to 1151
+   update      ``u_update``  2045 to 2155, 1262 to 1575                  2064 to 2136, 1316 to 1520
+   engine      ``u_engine``  2045 to 2155, 517 to 1248                   2069 to 2131, 675 to 1091
    ==========  ============  ==========================================  ==========================================
 
 The regions are derived from the macro places by ``flow/units.tcl``.
@@ -696,7 +696,7 @@ Legalization keeps every cell that is not a member out of a region, so before ea
 The regions are removed after the repair that follows the tree, and the later repairs move no register by more than a few sites.
 
 A clock gate's registers lie in its unit's box, so the largest spread allowed for a gate (the width plus the height of the smallest box round its registers) is the width plus the height of its unit's box, plus 40 um for the tolerance below on either side.
-That is GATE_LANES um for the lanes and GATE_PARSER um for the parser's record gate, and no gate comes near the 900 um above which the clock tree feeds a gate from its spine driver.
+That is 420 to 561 um for the lanes, 139 um for the parser's record gate and 316 to 518 um for the other units, so no gate comes near the 900 um above which the clock tree feeds a gate from its spine driver.
 A gate of the arbiter or the time base, which have no region, is held to those 900 um.
 
 ``make floorplan-check`` holds each routed layout to the plan: every register of a unit with a region at most 10 um outside its box, and every clock gate's registers within the spread above.
