@@ -161,7 +161,8 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/channel_count.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pre_global_route.tcl
+export ROUTE_SLEW_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_global_route.tcl
 # Route without ranking nets by slack: the timing-driven order left single tracks of overflow at the corners
 # of column B's middle channel, and the slack after the global route has margin.

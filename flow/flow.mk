@@ -113,7 +113,7 @@ STAGE_HOOK_NAMES := $(sort $(foreach stage,synth floorplan place cts grt route f
 existing_files = $(filter-out $(patsubst %/.,%,$(wildcard $(addsuffix /.,$(1)))),$(wildcard $(1)))
 setting_files = $(call existing_files,$(foreach name,$(1),$($(name))))
 # The procedures that hooks source are digested by every stage.
-HOOK_LIBRARY := $(addprefix flow/,macros.tcl units.tcl tie_padding.tcl port_buffers.tcl spares.tcl clock_arrivals.tcl clock_local_trees.tcl \
+HOOK_LIBRARY := $(addprefix flow/,macros.tcl units.tcl channel_count.tcl tie_padding.tcl port_buffers.tcl spares.tcl clock_arrivals.tcl clock_local_trees.tcl \
 	opening_overflow.tcl scan_trace.tcl)
 LAYOUT_INPUTS = $(call setting_files,$(filter-out $(STAGE_HOOK_NAMES),$(CONFIG_NAMES))) $(FLOW_SDC) \
 	$(SRAM_REPAIR_LIBS) $(SRAM_FLOW_LEFS) $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/$(PLATFORM) \
