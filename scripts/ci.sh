@@ -34,7 +34,7 @@ step flow make final THREADS="$threads"
 step early make early THREADS="$threads"
 
 # the spare cells against their plan, and the check failing on a layout without some of them
-step spares make spare-check THREADS="$threads"
+step spares scripts/listed.sh spare-check make spare-check THREADS="$threads"
 step spares-fault make spare-check-fault THREADS="$threads"
 
 # the final netlist against the RTL
@@ -57,7 +57,7 @@ step sources-final make sources REV=final
 step function-final signoff run signoff/sanaga_oam_final.toml --only lock,design,bench,coverage,mutants --out build/ci/function-final
 step flow-final make final REV=final THREADS="$threads"
 step early-final make early REV=final THREADS="$threads"
-step spares-final make spare-check REV=final THREADS="$threads"
+step spares-final scripts/listed.sh spare-check-final make spare-check REV=final THREADS="$threads"
 step equivalence-final make equivalence-final REV=final THREADS="$threads"
 step floorplan-final make floorplan-check REV=final THREADS="$threads"
 step utilization-final scripts/listed.sh utilization-final make final-utilization REV=final THREADS="$threads"
@@ -69,7 +69,7 @@ step sources-grade make sources REV=grade
 step function-grade signoff run signoff/sanaga_oam_125.toml --only lock,design,bench,coverage,mutants --out build/ci/function-grade
 step flow-grade make final REV=grade THREADS="$threads"
 step early-grade make early REV=grade THREADS="$threads"
-step spares-grade make spare-check REV=grade THREADS="$threads"
+step spares-grade scripts/listed.sh spare-check-grade make spare-check REV=grade THREADS="$threads"
 step equivalence-grade make equivalence-final REV=grade THREADS="$threads"
 step floorplan-grade make floorplan-check REV=grade THREADS="$threads"
 step utilization-grade scripts/listed.sh utilization-grade make final-utilization REV=grade THREADS="$threads"
@@ -83,7 +83,7 @@ step sources-m1 make sources REV=final_m1
 step function-m1 signoff run signoff/sanaga_oam_final_m1.toml --only lock,design,bench,coverage,mutants --out build/ci/function-m1
 step metal-m1 make metal REV=final_m1 THREADS="$threads"
 step eco-m1 signoff run signoff/sanaga_oam_final_m1.toml --only lock,frozen,equiv,rtl,structure,routing,antenna --out build/ci/eco-m1
-step spares-m1 make spare-check REV=final_m1 THREADS="$threads"
+step spares-m1 scripts/listed.sh spare-check-final_m1 make spare-check REV=final_m1 THREADS="$threads"
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
