@@ -149,9 +149,9 @@ The block was timed with these conditions at its boundary, and you must keep to 
 
 Your clock tree ends at the ``clk`` and ``hclk`` pins, and the block's own tree adds its insertion delay behind them.
 Balance your port registers against the block's mean register arrival, which the Liberty views include and which the sign-off report gives for each clock, mode and corner (``clock_arrival`` figures).
-The figures of release 1.2 are below, the same in both modes.
+The figures of release 1.4 are below, the same in both modes; metal revision 1 keeps the final revision's tree.
 
-.. list-table:: Mean register arrival behind the clock pins, release 1.2 (ns)
+.. list-table:: Mean register arrival behind the clock pins, release 1.4 (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -161,39 +161,155 @@ The figures of release 1.2 are below, the same in both modes.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - base (run signoff-13)
-     - 2.93
-     - 1.67
-     - 1.13
+     - base (run signoff-17)
+     - 2.97
+     - 1.69
+     - 1.14
    * - ``clk``
-     - final (run final-5)
-     - 2.83
-     - 1.62
-     - 1.11
+     - final (run final-9)
+     - 3.03
+     - 1.72
+     - 1.16
    * - ``clk``
-     - 125 MHz grade (run grade-5)
-     - 2.74
-     - 1.57
-     - 1.07
+     - grade (run grade-9)
+     - 3.09
+     - 1.76
+     - 1.18
    * - ``hclk``
-     - base (run signoff-13)
-     - 0.77
-     - 0.43
-     - 0.29
-   * - ``hclk``
-     - final (run final-5)
-     - 0.71
-     - 0.39
-     - 0.26
-   * - ``hclk``
-     - 125 MHz grade (run grade-5)
+     - base (run signoff-17)
      - 0.66
      - 0.37
      - 0.25
+   * - ``hclk``
+     - final (run final-9)
+     - 0.64
+     - 0.36
+     - 0.25
+   * - ``hclk``
+     - grade (run grade-9)
+     - 0.68
+     - 0.38
+     - 0.26
 
-The base and final revisions have the same tree and figures as in release 1.1.
-Release 1.0 had 4.37 ns at ss, 2.45 ns at tt and 1.63 ns at ff for ``clk``, so a chip tree balanced to release 1.0 must be rebalanced.
-The registers and SRAM clock pins of ``clk`` span 0.31 ns at ss in the base revision, 0.26 ns in the final revision and 0.31 ns in the grade, more than the specification's 0.25 ns, which stands among the open items of the README.
+Release 1.4 holds each unit's registers to a region of the floorplan, so the tree's sinks and figures moved from those of release 1.3 (2.85, 3.08 and 2.95 ns at ss for ``clk``), and a chip tree balanced to an earlier release must be rebalanced.
+The registers and SRAM clock pins of ``clk`` span 0.385 ns at ss in the base revision, 0.498 ns in the final revision and 0.465 ns in the grade, more than the specification's 0.25 ns, which stands among the open items of the README.
+
+Port slack
+~~~~~~~~~~
+
+The worst slack over each group of ports in mode ``func``, with the budgets above, is below for each configuration of release 1.4 at each corner; metal revision 1 changes no path to a port.
+
+.. list-table:: Port slack of the base revision, setup / hold (ns, run signoff-17)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``ing_*`` (inputs)
+     - +2.264 / +0.482
+     - +3.812 / +0.225
+     - +4.418 / +0.123
+   * - ``fwd_ready`` (input)
+     - +0.958 / +1.181
+     - +2.896 / +0.568
+     - +3.680 / +0.357
+   * - ``fwd_valid``, ``fwd_data`` (outputs)
+     - +1.639 / +1.327
+     - +3.225 / +0.693
+     - +3.869 / +0.437
+   * - ``egr_tready`` (input)
+     - +0.748 / +1.084
+     - +2.997 / +0.514
+     - +3.866 / +0.307
+   * - the other ``egr_*`` ports (outputs)
+     - +1.530 / +0.848
+     - +3.349 / +0.439
+     - +4.118 / +0.274
+   * - ``ahb_*`` inputs
+     - +6.755 / +0.534
+     - +8.831 / +0.227
+     - +9.580 / +0.112
+   * - ``ahb_*`` outputs
+     - +9.221 / +0.988
+     - +9.936 / +0.477
+     - +10.213 / +0.288
+
+.. list-table:: Port slack of the final revision, setup / hold (ns, run final-9)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``ing_*`` (inputs)
+     - +2.884 / +0.435
+     - +4.125 / +0.211
+     - +4.636 / +0.114
+   * - ``fwd_ready`` (input)
+     - +1.170 / +1.179
+     - +3.041 / +0.564
+     - +3.756 / +0.341
+   * - ``fwd_valid``, ``fwd_data`` (outputs)
+     - +1.570 / +1.427
+     - +3.180 / +0.768
+     - +3.847 / +0.496
+   * - ``egr_tready`` (input)
+     - +1.087 / +0.948
+     - +3.216 / +0.465
+     - +4.053 / +0.278
+   * - the other ``egr_*`` ports (outputs)
+     - +2.673 / +0.975
+     - +3.980 / +0.518
+     - +4.521 / +0.330
+   * - ``ahb_*`` inputs
+     - +7.806 / +0.536
+     - +9.280 / +0.229
+     - +9.851 / +0.112
+   * - ``ahb_*`` outputs
+     - +9.294 / +0.933
+     - +9.970 / +0.452
+     - +10.229 / +0.273
+
+.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-9)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``ing_*`` (inputs)
+     - +0.850 / +0.426
+     - +2.316 / +0.195
+     - +2.904 / +0.097
+   * - ``fwd_ready`` (input)
+     - +0.216 / +1.118
+     - +1.756 / +0.587
+     - +2.362 / +0.345
+   * - ``fwd_valid``, ``fwd_data`` (outputs)
+     - +0.647 / +1.386
+     - +1.950 / +0.733
+     - +2.477 / +0.459
+   * - ``egr_tready`` (input)
+     - +0.338 / +1.120
+     - +2.069 / +0.540
+     - +2.698 / +0.311
+   * - the other ``egr_*`` ports (outputs)
+     - +1.011 / +1.056
+     - +2.303 / +0.546
+     - +2.831 / +0.334
+   * - ``ahb_*`` inputs
+     - +7.021 / +0.522
+     - +8.981 / +0.222
+     - +9.714 / +0.110
+   * - ``ahb_*`` outputs
+     - +9.236 / +0.924
+     - +9.960 / +0.453
+     - +10.221 / +0.274
+
 The jitter and the skew between your port registers and the block's must fit inside the uncertainty given above.
 In scan shift, both clocks run at 25 MHz.
 
@@ -321,46 +437,9 @@ Software must write 125 to ``PRESCALE`` before it enables any path, so that the 
 ``PRESCALE`` resets to 104 in the grade as in the revisions, and left at 104 it makes every interval, timeout and timer run 1.20 times fast, so that loss of continuity can be declared after two lost frames.
 At 104 MHz software leaves ``PRESCALE`` at its reset value.
 
-The grade's slack at its ports in run grade-7 is below, worst over each group of ports, in mode ``func`` with the budgets above.
+The grade's slack at its ports is given with the other configurations' under Port slack above.
 
-.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-7)
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Ports
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - ``ing_*`` (inputs)
-     - +1.144 / +0.405
-     - +2.407 / +0.183
-     - +2.956 / +0.079
-   * - ``fwd_ready`` (input)
-     - +0.939 / +0.841
-     - +2.094 / +0.427
-     - +2.575 / +0.233
-   * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +1.240 / +1.170
-     - +2.248 / +0.606
-     - +2.663 / +0.372
-   * - ``egr_tready`` (input)
-     - +0.935 / +0.957
-     - +2.340 / +0.506
-     - +2.885 / +0.317
-   * - the other ``egr_*`` ports (outputs)
-     - +1.261 / +0.888
-     - +2.507 / +0.448
-     - +3.010 / +0.284
-   * - ``ahb_*`` inputs
-     - +7.298 / +0.534
-     - +9.111 / +0.229
-     - +9.782 / +0.112
-   * - ``ahb_*`` outputs
-     - +9.310 / +0.927
-     - +9.984 / +0.454
-     - +10.235 / +0.276
-
-Balance your port registers against the grade's own mean register arrival, 2.95 ns at ss, 1.68 ns at tt and 1.14 ns at ff for ``clk`` (run grade-7), which is 0.12 ns, 0.06 ns and 0.04 ns earlier than the final revision's (3.08, 1.74 and 1.18 ns in run final-7).
+Balance your port registers against the grade's own mean register arrival, 3.09 ns at ss, 1.76 ns at tt and 1.18 ns at ff for ``clk`` (run grade-9), which is 0.06 ns, 0.04 ns and 0.02 ns later than the final revision's (3.03, 1.72 and 1.16 ns in run final-9).
 The grade draws about 290 mW on the workload against 242 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.
 
 Spare cells and metal revision 1

@@ -656,7 +656,7 @@ The register unit stands in band 2 east of the middle channel's mouth, and the a
 The engine and the update unit stand against column C between the switchover tables, the update unit nearest SW0.
 The arbiter and the time base have no region, and an 80 um strip of band 1 along column B beside lanes 1 and 2 and the parser, and the west half of band 2's middle slot, are left free for them.
 They serve every lane of both bands, and each of three ways of holding them gave more overflow in column B's middle channel than the placer's own choice (run record of release 1.4): the events and ticks of one band then reach them through the channel, and the repair fills it with buffers.
-Held between the other units, they settle in the same places in every configuration, about 70% of the arbiter's registers in band 2 and two thirds of the time base's in band 1.
+Held between the other units, they settle alike in every configuration: 65 to 67% of the arbiter's registers stand in band 2, and 55 to 64% of the time base's in band 1 (runs signoff-17, final-9 and grade-9).
 
 .. table:: Unit regions (coordinates in um; base layout)
 
@@ -1429,15 +1429,15 @@ The first is 2% of the standard cells of the synthesized netlist, divided by nin
 The second is the number of clusters that the plan below needs to bring every register within reach.
 The spares are standard cells, so they count in the utilization like every other cell.
 
-.. table:: Spare clusters of each configuration (routed layouts of runs signoff-15, final-7 and grade-7)
+.. table:: Spare clusters of each configuration (routed layouts of runs signoff-17, final-9 and grade-9)
 
    =============  ================  ==========  =============  ========  ===============  ================
    Configuration  Synthesized       2% count    Placed         Cells     Share            Farthest
                   cells                         clusters                                  register (um)
    =============  ================  ==========  =============  ========  ===============  ================
-   Base           16,308            36          38             342       2.10%            183.3
-   Final          18,184            40          40             360       1.98%            188.0
-   Grade          18,276            41          41             369       2.02%            191.8
+   Base           16,308            36          36             324       1.99%            189.7
+   Final          18,184            40          40             360       1.98%            187.3
+   Grade          18,276            41          41             369       2.02%            218.0 (missed)
    =============  ================  ==========  =============  ========  ===============  ================
 
 The flow inserts the clusters after global placement, in a stage of its own (``flow/spares.tcl``), fixes them, and marks the gates, the tie cell and the tie nets dont_touch.

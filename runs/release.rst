@@ -170,3 +170,24 @@ All four end SIGNOFF OPEN with the die-area goal alone open, the record check fi
    SIGNOFF OPEN sanaga_oam_125 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF OPEN sanaga_oam_final_m1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+Release 1.4 (run rel14-final)
+=============================
+
+The final revision's release run is the sign-off command with ``--release`` on the layout of run final-9, in the same clean clone at commit 2c74048, without a rebuild: ``signoff run signoff/sanaga_oam_final.toml -D build=build/final -D base=build/base --release -j 6``.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 200 s
+   FAIL  electrical   17 of 19 items passed, 545 s
+           fail slew/func/ss_100C_1v60: 4 pins over; worst rebuffer12005/A 0.7649 ns (at most 0.75), g_lane[5].u_lane.u_bank.u_macro/clk1 0.7556 ns (at most 0.75)
+   PASS  gatesim      24 of 24 items passed, 1905 s
+   PASS  mutants      2 of 2 items passed, 2223 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.1153e+06 (at most 4.646e+06)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sanaga_oam_final (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
+
+The die-area goal fails at the release bars as in every release, and the slew limit fails on the four pins that run final-9 found, which ``signoff/pending`` now lists; every other check passes, the frozen check, equivalence and the record check among them.
+Release 1.4 is delivered with no configuration signed off at every target, for the die area, the base's utilization floor, the clock tree, the final revision's slew limit and metal revision 1's frozen and slew checks (``runs/unit-regions.rst``).
+The hand-off views of release 1.4 were not written in this release.

@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something.
 Slack is setup at ss_100C_1v60 (worst over both modes from signoff-10 on) with scan flops, 5% OCV and 0.3 ns uncertainty, and hold at the fast corner once the tree exists.
 The grade's runs are at 8.0 ns; those that stopped at GDS give the router's own extraction, which reads a little less wire delay than the sign-off's.
-Runs grade-1 to grade-4, spare-1, metal-a1 to metal-a4 and spare-ko ran from working copies of the commit named, with the changes that the run record lists, which later commits hold or, for spare-ko, leave out.
+Runs grade-1 to grade-4, spare-1, metal-a1 to metal-a4, spare-ko and regions-1 to regions-12 ran from working copies of the commit named, with the changes that the run record lists, which later commits hold or leave out.
+The rows of regions-1 to regions-12 give the base's layout, and the run record gives the final revision's and the grade's where they were built.
 The rows of spare-1 and spare-ko give the base's layout, and those of metal-a1 to metal-a4 the partial sign-off runs of metal revision 1's failed gate placements.
 Overflow is in global-route tracks, and area is standard-cell area without fill.
 
@@ -67,4 +68,19 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    final-8        333e566  sign-off, OPEN      +1.490    0      +0.060     138       0           0.362       ``runs/release.rst``
    grade-8        333e566  sign-off, OPEN      +0.614    0      +0.079     122       0           0.364       ``runs/release.rst``
    metal-2        333e566  sign-off, OPEN      +1.198    0      +0.060     not run   0           0.362       ``runs/release.rst``
+   regions-1      5765730  trial global route  not read  0      not timed  2,415     not routed  not read    ``runs/unit-regions.rst``
+   regions-2      5765730  trial global route  not read  0      not timed  1,850     not routed  not read    ``runs/unit-regions.rst``
+   regions-3      5765730  trial global route  not read  0      not timed  1,079     not routed  not read    ``runs/unit-regions.rst``
+   regions-4      5765730  trial global route  not read  0      not timed  939       not routed  not read    ``runs/unit-regions.rst``
+   regions-5      5765730  trial global route  not read  0      not timed  888       not routed  not read    ``runs/unit-regions.rst``
+   regions-6      5765730  GDS, ECO            +1.215    0      +0.095     24        0           not read    ``runs/unit-regions.rst``
+   regions-7      5765730  GDS, ECO            +0.656    0      +0.093     100       0           not read    ``runs/unit-regions.rst``
+   regions-8      5765730  GDS, ECO            +0.921    0      +0.116     133       0           not read    ``runs/unit-regions.rst``
+   regions-9      5765730  GDS, ECO            +0.435    0      +0.108     16        0           not read    ``runs/unit-regions.rst``
+   regions-12     5765730  GDS, ECO            +0.275    0      not read   12,222    0           not read    ``runs/unit-regions.rst``
+   signoff-17     2c74048  sign-off, OPEN      +0.695    0      +0.112     52        0           0.350       ``runs/unit-regions.rst``
+   final-9        2c74048  sign-off, FAIL      +0.539    0      +0.110     1,407     0           0.375       ``runs/unit-regions.rst``
+   grade-9        2c74048  sign-off, OPEN      +0.216    0      +0.097     2,377     0           0.386       ``runs/unit-regions.rst``
+   metal-3        2c74048  sign-off, partial   not read  0      not read   not run   0           not read    ``runs/unit-regions.rst``
+   rel14-final    2c74048  release, FAIL       +0.539    0      +0.110     1,407     0           0.375       ``runs/release.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
