@@ -237,7 +237,7 @@ The stage routed 30 nets with 30,797 held nets as obstructions and spliced them 
 The clock leaf net and the reset net that the ECO joins to the flag's spare flop had a via to ``met4`` in the final revision's wiring, and the stage reroutes every touched net on ``met1`` to ``met3`` alone, so those two vias went.
 In release 1.3 those nets had no such via.
 The slew misses are the final revision's four and the inputs that the ECO joined to terms driven over long wires.
-Run metal-3, the part of ``make signoff`` for metal revision 1, had not ended when the release was landed, so its gate simulation, mutants, DRC, LVS and own checks are not read here; the checks above are those that it had finished, and the rows of ``signoff/pending`` list the two misses.
+Run metal-3, the part of ``make signoff`` for metal revision 1, had not ended when the release was landed: equivalence, the RTL check, LVS, IR drop, routing, the bench and coverage had passed, and its gate simulation, mutants, DRC and own checks are not read here; the rows of ``signoff/pending`` list the two misses.
 The testbench of metal revision 1 now catches both testable mutants of its new lines; the one without ``!abandoned`` stays, since it is equivalent.
 
 What stays open
