@@ -46,7 +46,18 @@ foreach trunk [get_cells {clk_root_* clk_split}] {
 # Bring the four spines to one mean arrival: step the driver of each early spine down to the weaker
 # inverter that puts its registers' mean nearest the latest spine's. The tree builder balances the taps
 # of one spine, but each spine's pace is set by its own deepest tap.
+# A cell that leaves any pin of the spine's net, or of the pins given, slower than CLOCK_STEP_SLEW at the
+# placement's estimate is passed over, here and for the SRAM taps below: the grade's south spine of band 2
+# took a clkinv_2 that left its balancing buffers at 0.836 ns once routed, against the 0.75 ns limit.
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+proc step_slew {cell {pins {}}} {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set worst 0.0
+    foreach pin [concat $pins [get_pins -of_objects $net -filter "direction == input"]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
 estimate_parasitics -placement
 set spine_sinks [dict create]
 set spine_means [dict create]
@@ -57,37 +68,45 @@ foreach spine [get_cells clk_spine_*] {
 }
 set target [tcl::mathfunc::max {*}[dict values $spine_means]]
 foreach name [dict keys $spine_means] {
-    set chosen [list [get_property [get_cells $name] ref_name] [expr {$target - [dict get $spine_means $name]}]]
+    set chosen [list [get_property [get_cells $name] ref_name] [expr {$target - [dict get $spine_means $name]}] \
+        [step_slew [get_cells $name]]]
     unset_dont_touch [get_cells $name]
     foreach cell $::env(CLOCK_SPINE_INVERTERS) {
         replace_cell [get_cells $name] $cell
         set mean [mean_of [dict values [clock_arrivals [dict get $spine_sinks $name] clk slow]]]
-        if {abs($target - $mean) < abs([lindex $chosen 1])} { set chosen [list $cell [expr {$target - $mean}]] }
+        set slew [step_slew [get_cells $name]]
+        if {$slew <= $::env(CLOCK_STEP_SLEW) && abs($target - $mean) < abs([lindex $chosen 1])} {
+            set chosen [list $cell [expr {$target - $mean}] $slew]
+        }
     }
     replace_cell [get_cells $name] [lindex $chosen 0]
     set_dont_touch [get_cells $name]
-    puts [format "clock tree: %s was %.3f ns ahead of the latest spine, %s leaves %.3f ns" $name \
+    puts [format "clock tree: %s was %.3f ns ahead of the latest spine, %s leaves %.3f ns at a slew of %.3f ns" $name \
         [expr {$target - [dict get $spine_means $name]}] {*}$chosen]
 }
 
 # Bring each SRAM clock pin toward the registers' mean arrival: step the pin's tap down to the weaker buffer
 # that puts the pin nearest the mean. The balance of a spine counts each tap's own tree, but a pin at the
-# end of a long wire from the spine still came out up to 0.2 ns from the registers either way.
+# end of a long wire from the spine still came out up to 0.2 ns from the registers either way. Before the
+# slew bound a delay buffer on PB5's port-1 wire read 0.698 ns at the estimate and 0.756 ns once routed.
 estimate_parasitics -placement
 set register_mean [mean_of [dict values [clock_arrivals [register_clock_pins clk] clk slow]]]
 foreach tap [get_cells clk_tap_*_sram*] {
     set name [get_full_name $tap]
     set pins [clock_sinks_below [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == output"]]]
     set first [mean_of [dict values [clock_arrivals $pins clk slow]]]
-    set chosen [list [get_property $tap ref_name] [expr {$first - $register_mean}]]
+    set chosen [list [get_property $tap ref_name] [expr {$first - $register_mean}] [step_slew $tap $pins]]
     unset_dont_touch $tap
     foreach cell $::env(CLOCK_SRAM_TAP_CELLS) {
         replace_cell $tap $cell
         set offset [expr {[mean_of [dict values [clock_arrivals $pins clk slow]]] - $register_mean}]
-        if {abs($offset) < abs([lindex $chosen 1])} { set chosen [list $cell $offset] }
+        set slew [step_slew $tap $pins]
+        if {$slew <= $::env(CLOCK_STEP_SLEW) && abs($offset) < abs([lindex $chosen 1])} {
+            set chosen [list $cell $offset $slew]
+        }
     }
     replace_cell $tap [lindex $chosen 0]
     set_dont_touch $tap
-    puts [format "clock tree: %s was %+.3f ns from the register mean, %s leaves %+.3f ns" $name \
+    puts [format "clock tree: %s was %+.3f ns from the register mean, %s leaves %+.3f ns at a slew of %.3f ns" $name \
         [expr {$first - $register_mean}] {*}$chosen]
 }

@@ -143,6 +143,9 @@ export CLOCK_SPINE_SKEW = 0.03
 export CLOCK_SPINE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
 # Tap buffers, from the strongest to delay cells, that can bring an SRAM clock pin to the registers' mean arrival
 export CLOCK_SRAM_TAP_CELLS = sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+# Slowest slew at the placement's estimate that a stepped spine driver or SRAM tap may leave below it: two
+# thirds of the 0.75 ns limit, since a wire that the estimate read at 0.698 ns read 0.756 ns once routed
+export CLOCK_STEP_SLEW = 0.5
 # The trunk has its own routing rule, so the builder gives its nets none
 export CLOCK_BUILDER_OPTIONS = -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -176,6 +179,7 @@ export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.03
+export ECO_SLEW_MARGIN = 15
 
 # The core reset synchronizer is fixed at the centre of the core, where its output reaches every register
 # within half the die. Left to the placer, it stood among the regions wherever room was left, up to

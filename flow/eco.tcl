@@ -7,6 +7,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+# Slew is repaired to ECO_SLEW_MARGIN percent under each limit: the sign-off's extraction reads some nets'
+# capacitance up to 30% above this extraction's (ratio 1.16 at the 99th percentile over the final
+# revision's nets), and read a pin that this one put 9% under the 0.75 ns limit 4% over it.
+set slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Extract the slow corner with the kit's maximum rules and the fast corner with its minimum rules, as
 # sign-off does, and hand both to the timer.
@@ -26,8 +30,10 @@ proc report_corners {label} {
     set missing 0
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
-    puts "eco: $label slew violations $slews, capacitance violations $loads"
-    if {$slews + $loads} { incr missing }
+    set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+    puts [format "eco: %s slew violations %d, capacitance violations %d, least slew room %.1f%% of the limit" \
+        $label $slews $loads $slew_room]
+    if {$slews + $loads || $slew_room < $::slew_margin} { incr missing }
     foreach corner {slow fast} {
         set setup [worst_slack -max -corner $corner]
         set hold [worst_slack -min -corner $corner]
@@ -56,7 +62,7 @@ if {![report_corners routed]} {
     set before [cell_states $block]
     global_route -start_incremental
 
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     detailed_placement
