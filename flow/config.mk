@@ -120,6 +120,10 @@ export SPARE_PLAN_REACH_UM ?= 190
 export SPARE_NETLIST = $(SANAGA_NETLIST)
 export SPARE_MOUTH_COLUMNS ?= B
 export SPARE_MOUTH_KEEPOUT ?= 60
+# Registers by whose logic a cluster stands, one cluster for each pattern, and how far from a register a
+# cell may stand to count as its logic
+export SPARE_UNIT_CLUSTERS ?= u_regs.ack_rdata* u_regs.*
+export SPARE_UNIT_REACH_UM ?= 100
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/port_nets.tcl
 

@@ -123,6 +123,11 @@ if {$register_count == 0} {
     error "spares: no register in the layout"
 }
 
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc spare_nearest {x y centres} {
     set best inf
     foreach centre $centres {
@@ -133,8 +138,7 @@ proc spare_nearest {x y centres} {
 
 # Cover a region's registers: while one lies beyond the reach of every centre, add a centre at the centroid of
 # the uncovered registers within reach of the farthest one.
-proc spare_cover {points reach} {
-    set centres {}
+proc spare_cover {points reach {centres {}}} {
     while {1} {
         set worst 0
         set worst_point ""
@@ -244,9 +248,43 @@ proc spare_region_of {point regions} {
     }
     return $found
 }
+# Clusters of the register unit come before the cover. Each pattern of SPARE_UNIT_CLUSTERS names registers,
+# and a cluster stands at the centroid of the cells that drive their data inputs within SPARE_UNIT_REACH_UM
+# of each register, their own logic; inputs from other units come from afar, and taken with them a centre
+# landed in band 1. A software-visible fix of the register unit goes through its read data, so one pattern
+# takes the read-data registers, whose logic stands west of the unit's register box beside column B, and one
+# the whole unit, whose logic rings the box. Metal revision 1 on the layout of release 1.4 joined weak gates
+# there (nor2_1, nor3_1, o21ai_1) to a cluster 60 to 140 um away, over the slew limit, and k-means or the
+# densest groups of the unit's logic put no cluster by its read data.
+set unit_centres {}
+set unit_reach [expr {$::env(SPARE_UNIT_REACH_UM) * $dbu}]
+foreach pattern $::env(SPARE_UNIT_CLUSTERS) {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || ![string match $pattern [$inst getName]]} continue
+        set iterm [$inst findITerm D]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lassign [inst_centre $inst] rx ry
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [inst_centre [$driver getInst]] x y
+            if {hypot($x - $rx, $y - $ry) > $unit_reach} continue
+            incr sx $x
+            incr sy $y
+            incr count
+        }
+    }
+    if {$count == 0} { error "spares: no driver of the registers $pattern near them" }
+    set centre [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    puts [format "spares: a cluster for %s at the centroid of %d drivers of their inputs, (%.1f, %.1f)" $pattern $count \
+        [expr {double([lindex $centre 0]) / $dbu}] [expr {double([lindex $centre 1]) / $dbu}]]
+    lappend unit_centres $centre
+}
 set cover [dict create]
 foreach region $regions { dict set cover [lindex $region 0] {} }
-set covering_centres [spare_cover $registers $plan_reach]
+set covering_centres [spare_cover $registers $plan_reach $unit_centres]
 foreach centre $covering_centres {
     dict lappend cover [spare_region_of $centre $regions] $centre
 }
@@ -284,7 +322,7 @@ dict for {name points} $region_points {
     puts [format "spares: region %s, %d registers, %d clusters for reach and %d by share" $name [llength $points] \
         [llength [dict get $cover $name]] [dict get $counts $name]]
 }
-puts [format "spares: %d synthesized cells, %d clusters by share, %d for reach, farthest register %.1f um from a planned centre" \
+puts [format "spares: %d synthesized cells, %d clusters by share, %d for units and reach, farthest register %.1f um from a planned centre" \
     $synth_cells $target_clusters $covering [expr {$worst / $dbu}]]
 
 # free spans of each row: the row less fixed cells, macros with their halos and hard blockages
@@ -411,10 +449,16 @@ foreach row $rows {
     dict lappend segments $y [list $x0 $x1 $object]
 }
 
+# Place the clusters in turn. A cluster that the keep-outs moved can leave registers beyond the plan's reach,
+# so once all are placed the cover runs again from the placed clusters, and its new clusters are placed too,
+# up to three rounds (the grade of release 1.4 had a register 218 um from the nearest cluster).
 set cluster 0
+set cover_rounds 0
 set report {}
 set placed_centres {}
-foreach centre $centres region $centre_regions {
+while {$cluster < [llength $centres]} {
+    set centre [lindex $centres $cluster]
+    set region [lindex $centre_regions $cluster]
     lassign $centre cx cy
     # the pair of rows, lower and upper, whose free spans lie nearest the centre
     set best inf
@@ -485,6 +529,16 @@ foreach centre $centres region $centre_regions {
     lappend report [format "%s %s %.1f %.1f %.1f %.1f %.1f" $tag $region [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] \
         [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {hypot($px - $cx, $py - $cy) / $dbu}]]
     incr cluster
+    if {$cluster == [llength $centres] && [incr cover_rounds] <= 3} {
+        set added [lrange [spare_cover $registers $plan_reach $placed_centres] [llength $placed_centres] end]
+        foreach centre $added {
+            lappend centres $centre
+            lappend centre_regions [spare_region_of $centre $regions]
+        }
+        if {[llength $added]} {
+            puts "spares: [llength $added] clusters more for the registers that the placed clusters leave beyond reach"
+        }
+    }
 }
 global_connect
 
