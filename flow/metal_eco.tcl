@@ -191,10 +191,21 @@ proc free_pin {iterm} {
     return $net
 }
 
+# Touched nets, and those that lost a pin
 set touched [dict create]
+set lost [dict create]
 proc touch {net} {
     global touched
     if {$net ne "NULL"} { dict set touched [$net getName] $net }
+}
+proc cut {net} {
+    global lost
+    touch $net
+    if {$net ne "NULL"} { dict set lost [$net getName] 1 }
+}
+proc join_pin {iterm net} {
+    $iterm connect $net
+    touch $net
 }
 
 proc output_net {name} {
@@ -219,7 +230,7 @@ foreach {name group role pins output} $metal_gates {
     foreach {pin source} $pins {
         set iterm [$inst findITerm $pin]
         set old [free_pin $iterm]
-        touch $old
+        cut $old
         if {$source eq "=hi"} {
             regexp {^(spare[0-9]+)_} [$inst getName] -> cluster
             set net [$block findNet ${cluster}_hi]
@@ -229,15 +240,13 @@ foreach {name group role pins output} $metal_gates {
         } else {
             set net [output_net $source]
         }
-        $iterm connect $net
-        touch $net
+        join_pin $iterm $net
         puts $report [format "  %-8s cut from %-16s joined to %s" $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
     }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [output_net $output]
-        $iterm connect $net
-        touch $net
+        join_pin $iterm $net
         puts $report [format "  %-8s drives %s" [[$iterm getMTerm] getName] [$net getName]]
     }
 }
@@ -248,10 +257,9 @@ foreach {pin_path output} $metal_moves {
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set old [free_pin $iterm]
-    touch $old
+    cut $old
     set net [output_net $output]
-    $iterm connect $net
-    touch $net
+    join_pin $iterm $net
     puts $report [format "move %s cut from %s joined to %s" $pin_path [$old getName] [$net getName]]
 }
 
@@ -263,18 +271,26 @@ foreach {inst_name pin_name} $metal_ties {
     set other [expr {$pin_name eq "HI" ? "LO" : "HI"}]
     set net [free_pin [$inst findITerm $other]]
     if {$net eq "NULL"} { error "metal eco: $inst_name/$other drives no net" }
-    [$inst findITerm $pin_name] connect $net
+    cut $net
+    join_pin [$inst findITerm $pin_name] $net
     $inst setDoNotTouch 1
-    touch $net
     puts $report "tie $inst_name: [$net getName] moved from $other to $pin_name"
 }
 
-# Take the wires off the touched nets and hand the layout on as DEF, with the touched nets to route.
+# Take the wires off every touched net that lost a pin, and off the new nets, and hand the layout on as DEF
+# with the touched nets to route. A routed net that only gained pins keeps its wiring, which the router
+# keeps and joins the new pins to: rerouted whole on the lower layers, as in release 1.4, the clock leaf and
+# the reset net that the flag's flop joins lost their met3-to-met4 vias, and weak gates' nets came back
+# longer than before.
 set file [open $::env(RESULTS_DIR)/6_0_touched.txt w]
 dict for {name net} $touched {
-    puts $report [format "rerouted %-40s held-layer shapes before %d" $name [held_shapes $net]]
-    puts $file $name
     set wire [$net getWire]
+    puts $file $name
+    if {$wire ne "NULL" && ![dict exists $lost $name]} {
+        puts $report [format "joined   %-40s to its wiring, held-layer shapes kept %d" $name [held_shapes $net]]
+        continue
+    }
+    puts $report [format "rerouted %-40s held-layer shapes before %d" $name [held_shapes $net]]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 close $file
