@@ -476,6 +476,8 @@ In band 2 the spine stops at the inner faces of SW0 and SW1, about 530 um each w
 The tree builder makes the trees behind the clock gates first and then the local trees below the taps, so that it clocks each gate earlier than the plain registers by the delay behind the gate.
 It then balances the taps of each spine against each other by a delay buffer in front of each early tap, which cuts the spine into short nets.
 Then each early spine's driver is stepped down to the weaker inverter (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``) that brings its registers' mean arrival nearest the latest spine's.
+This step and the next pass over a cell that leaves any pin it drives, or any SRAM clock pin below it, slower than 0.5 ns at the placement's estimate, two thirds of the 0.75 ns limit: without the bound, a trial layout of the grade stepped the south spine of band 2 down to an inverter whose balancing buffers read 0.836 ns once routed, and release 1.4's final revision put a delay buffer on PB5's port-1 wire that read 0.698 ns at the estimate and 0.756 ns once routed.
+The bound leaves the grade's spines up to 0.17 ns apart, where release 1.4 had them within 0.11 ns.
 Last, each SRAM clock pin's tap is stepped down to the weaker buffer or delay buffer (``buf_12`` to ``buf_4``, ``clkdlybuf4s15_2`` to ``clkdlybuf4s50_2``) that brings the pin nearest the registers' mean arrival, because a pin at the end of a long wire from the spine came out up to 0.25 ns from the registers after the spine's balance.
 A clock gate whose registers spread over more than 900 um would hang from its spine driver, a level above the taps, because the tree behind it is a level deeper than a tap's. Until release 1.3 the parser's record gate and one lane queue's first place did, and with the unit regions (Floorplan) no gate does.
 
@@ -1445,11 +1447,13 @@ The flop is left free, since the clock tree builder stops on a dont_touch flop, 
 Detailed placement, the clock tree and every repair work round the clusters.
 The plan follows the registers of each placed layout:
 
-1. Registers are taken at their places after global placement. A register that the placer left over a macro is taken at the nearest edge of the macro's halo, where legalization puts it.
-2. A greedy cover comes first. While any register lies more than 190 um from every planned cluster, a cluster goes to the register, among those not yet covered that lie within 190 um of the farthest one, that stands nearest to their centroid, so that no cluster stands over a macro.
-3. Clusters left to reach the 2% count go to the regions of the floorplan (band 1, band 2, and in each column the channels and the two end strips) in proportion to each region's registers, by the largest remainder, and stand at the k-means centres of the region's registers with its covering clusters held.
-4. Each cluster takes the pair of rows with free sites that lies nearest to its centre. Its cells pass over the taps in those rows, stay out of the macro halos and off every fixed cell, and the tie cell keeps a free site on each side (npc.2). Clusters may stand in the soft-blocked channels, where the capture registers of each macro's port 1 are, since those registers need spares within reach too.
-5. No cluster stands within 60 um of a mouth of column B's channels, which carry the traffic between the bands and are the busiest openings of the trial route, and no cluster cell stands across the edge of a unit region's register box, since legalization fails on such a cell. A cluster inside a box joins the box like any other cell of no unit.
+1. The register unit's own clusters come first: one at the centroid of the cells that drive its read-data registers (``u_regs.ack_rdata``) within 100 um of them, and one at the centroid of the cells that drive all its registers within 100 um of them. A software-visible fix of the register unit goes through its read data, whose logic stands west of the unit's register box beside column B, and the rest of its logic rings the box. Metal revision 1 on the layout of release 1.4 joined weak gates there (``nor2_1``, ``nor3_1``, ``o21ai_1``) to a cluster 60 to 140 um away, over the slew limit; inputs from other units, taken with the rest, put a centre in band 1, and k-means or the densest groups of the unit's logic put no cluster by its read data.
+2. Registers are taken at their places after global placement. A register that the placer left over a macro is taken at the nearest edge of the macro's halo, where legalization puts it.
+3. A greedy cover follows, from the register unit's clusters. While any register lies more than 190 um from every planned cluster, a cluster goes to the register, among those not yet covered that lie within 190 um of the farthest one, that stands nearest to their centroid, so that no cluster stands over a macro.
+4. Clusters left to reach the 2% count go to the regions of the floorplan (band 1, band 2, and in each column the channels and the two end strips) in proportion to each region's registers, by the largest remainder, and stand at the k-means centres of the region's registers with its covering clusters held.
+5. Each cluster takes the pair of rows with free sites that lies nearest to its centre. Its cells pass over the taps in those rows, stay out of the macro halos and off every fixed cell, and the tie cell keeps a free site on each side (npc.2). Clusters may stand in the soft-blocked channels, where the capture registers of each macro's port 1 are, since those registers need spares within reach too.
+6. No cluster stands within 60 um of a mouth of column B's channels, which carry the traffic between the bands and are the busiest openings of the trial route, and no cluster cell stands across the edge of a unit region's register box, since legalization fails on such a cell. A cluster inside a box joins the box like any other cell of no unit.
+7. Once every cluster is placed, the cover runs again from the placed clusters for the registers that the keep-outs left beyond 190 um, and its new clusters are placed in the same way, three rounds at most. A register in the 33 um gap between column B and SW0, where no cluster fits beside the macros' halos, stays beyond reach: the grade's SW0 read-address registers stand 213.5 um from the nearest cluster, and the three rounds there add three clusters that land 231 to 239 um from their planned centres and bring no register within reach.
 
 The target is that every register of the routed layout lies at most 200 um from the centre of a cluster, in a straight line between cell centres.
 The 10 um between the plan's 190 um and the target allows for the moves of detailed placement.
@@ -1588,8 +1592,11 @@ Taking each gate from the nearest cluster to the centre of all sources spread th
 Keeping each group in one cluster but joining the ``STATUS`` index's weak gate straight to the read group's cluster left it at a slew of 2.1 ns, and an O21AI and the flag's own output between the clusters at 0.97 and 0.87 ns.
 Taking the inverse decode term from the NAND3 that drives it left that net at 1.02 ns.
 
-The touched nets are routed on ``met1`` to ``met3`` alone, and every other wire of the layout stays as it was.
-The stage writes the rewired layout as DEF with the touched nets unrouted, and in a separate session it turns every other signal net's wires into obstructions, routes the touched nets, and splices their wiring into the rewired layout.
+The new wires are routed on ``met1`` to ``met3`` alone, and every other wire of the layout stays as it was.
+A net that only gains pins keeps its wiring, and the router joins the new pins to it; a net that loses a pin, and each new net, is routed whole.
+Rerouted whole, as in release 1.4, the clock leaf and the reset net that the flag's flop joins lost their ``met3``-to-``met4`` vias, which the frozen check holds, and the weak gates' nets came back longer than before.
+The stage writes the rewired layout as DEF with the nets to route whole unrouted, and in a separate session it turns every other signal net's wires into obstructions, routes the touched nets, and splices their wiring into the rewired layout.
+Where a touched net keeps wiring on ``met4``, the router may use ``met4``, since held to ``met3`` it took the net's ``met3``-to-``met4`` vias off and routed the rest of the net again; ``met4`` and ``via3`` are then covered by obstructions everywhere but within 1 um (0.5 um on ``via3``) of the touched nets' own shapes there, so that it adds none.
 No cell is added, moved or removed, fill stays, and ``met4``, ``via3``, ``met5`` and ``via4`` are those of the final revision, which the sign-off configuration's ``[frozen]`` table holds together with the base layers, ports, pins and outline.
 The masks that change are ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``.
 

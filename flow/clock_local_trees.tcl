@@ -47,8 +47,9 @@ foreach trunk [get_cells {clk_root_* clk_split}] {
 # inverter that puts its registers' mean nearest the latest spine's. The tree builder balances the taps
 # of one spine, but each spine's pace is set by its own deepest tap.
 # A cell that leaves any pin of the spine's net, or of the pins given, slower than CLOCK_STEP_SLEW at the
-# placement's estimate is passed over, here and for the SRAM taps below: the grade's south spine of band 2
-# took a clkinv_2 that left its balancing buffers at 0.836 ns once routed, against the 0.75 ns limit.
+# placement's estimate is passed over, here and for the SRAM taps below: without the bound, a trial layout
+# of the grade stepped the south spine of band 2 down to an inverter that left its balancing buffers at
+# 0.836 ns once routed, against the 0.75 ns limit.
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 proc step_slew {cell {pins {}}} {
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
