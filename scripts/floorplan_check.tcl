@@ -458,7 +458,10 @@ while {[llength $pending]} {
         incr loads
         set inst [$iterm getInst]
         if {[scan_is_repeater $inst]} {
-            lappend pending [[scan_output $inst] getNet]
+            # A repeater whose output drives nothing, such as a load that antenna repair hangs on a net, ends
+            # the branch there.
+            set output [scan_output $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
             incr seen
         }
