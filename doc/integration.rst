@@ -149,9 +149,9 @@ The block was timed with these conditions at its boundary, and you must keep to 
 
 Your clock tree ends at the ``clk`` and ``hclk`` pins, and the block's own tree adds its insertion delay behind them.
 Balance your port registers against the block's mean register arrival, which the Liberty views include and which the sign-off report gives for each clock, mode and corner (``clock_arrival`` figures).
-The figures of release 1.4 are below, the same in both modes; metal revision 1 keeps the final revision's tree.
+The figures of release 1.4.1 are below, the same in both modes. Metal revision 1 keeps the final revision's tree.
 
-.. list-table:: Mean register arrival behind the clock pins, release 1.4 (ns)
+.. list-table:: Mean register arrival behind the clock pins, release 1.4.1 (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -161,45 +161,45 @@ The figures of release 1.4 are below, the same in both modes; metal revision 1 k
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - base (run signoff-17)
+     - base (run signoff-18)
+     - 2.95
+     - 1.68
+     - 1.13
+   * - ``clk``
+     - final (run final-10)
      - 2.97
      - 1.69
      - 1.14
    * - ``clk``
-     - final (run final-9)
+     - grade (run grade-10)
      - 3.03
      - 1.72
      - 1.16
-   * - ``clk``
-     - grade (run grade-9)
-     - 3.09
-     - 1.76
-     - 1.18
    * - ``hclk``
-     - base (run signoff-17)
-     - 0.66
-     - 0.37
-     - 0.25
-   * - ``hclk``
-     - final (run final-9)
+     - base (run signoff-18)
      - 0.64
+     - 0.36
+     - 0.24
+   * - ``hclk``
+     - final (run final-10)
+     - 0.65
      - 0.36
      - 0.25
    * - ``hclk``
-     - grade (run grade-9)
-     - 0.68
-     - 0.38
-     - 0.26
+     - grade (run grade-10)
+     - 0.64
+     - 0.36
+     - 0.24
 
-Release 1.4 holds each unit's registers to a region of the floorplan, so the tree's sinks and figures moved from those of release 1.3 (2.85, 3.08 and 2.95 ns at ss for ``clk``), and a chip tree balanced to an earlier release must be rebalanced.
-The registers and SRAM clock pins of ``clk`` span 0.385 ns at ss in the base revision, 0.498 ns in the final revision and 0.465 ns in the grade, more than the specification's 0.25 ns, which stands among the open items of the README.
+The figures moved from release 1.4's (2.97, 3.03 and 3.09 ns at ss for ``clk``), because the clock tree's steps now keep every pin under a slew bound, so a chip tree balanced to an earlier release must be rebalanced.
+The registers and SRAM clock pins of ``clk`` span 0.490 ns at ss in the base revision, 0.363 ns in the final revision and 0.569 ns in the grade, more than the specification's 0.25 ns, which stands among the open items of the README.
 
 Port slack
 ~~~~~~~~~~
 
-The worst slack over each group of ports in mode ``func``, with the budgets above, is below for each configuration of release 1.4 at each corner; metal revision 1 changes no path to a port.
+The worst slack over each group of ports in mode ``func``, with the budgets above, is below for each configuration of release 1.4.1 at each corner. Metal revision 1 changes no path to a port.
 
-.. list-table:: Port slack of the base revision, setup / hold (ns, run signoff-17)
+.. list-table:: Port slack of the base revision, setup / hold (ns, run signoff-18)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -208,35 +208,35 @@ The worst slack over each group of ports in mode ``func``, with the budgets abov
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``ing_*`` (inputs)
-     - +2.264 / +0.482
-     - +3.812 / +0.225
-     - +4.418 / +0.123
+     - +2.583 / +0.518
+     - +3.959 / +0.251
+     - +4.511 / +0.139
    * - ``fwd_ready`` (input)
-     - +0.958 / +1.181
-     - +2.896 / +0.568
-     - +3.680 / +0.357
+     - +1.302 / +1.211
+     - +3.037 / +0.612
+     - +3.753 / +0.383
    * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +1.639 / +1.327
-     - +3.225 / +0.693
-     - +3.869 / +0.437
+     - +2.110 / +1.383
+     - +3.463 / +0.728
+     - +4.017 / +0.455
    * - ``egr_tready`` (input)
-     - +0.748 / +1.084
-     - +2.997 / +0.514
-     - +3.866 / +0.307
+     - +1.571 / +0.806
+     - +3.380 / +0.366
+     - +4.138 / +0.221
    * - the other ``egr_*`` ports (outputs)
-     - +1.530 / +0.848
-     - +3.349 / +0.439
-     - +4.118 / +0.274
+     - +2.187 / +0.967
+     - +3.729 / +0.505
+     - +4.371 / +0.313
    * - ``ahb_*`` inputs
-     - +6.755 / +0.534
-     - +8.831 / +0.227
-     - +9.580 / +0.112
+     - +6.744 / +0.517
+     - +8.775 / +0.221
+     - +9.536 / +0.110
    * - ``ahb_*`` outputs
-     - +9.221 / +0.988
-     - +9.936 / +0.477
-     - +10.213 / +0.288
+     - +9.260 / +0.974
+     - +9.955 / +0.471
+     - +10.220 / +0.284
 
-.. list-table:: Port slack of the final revision, setup / hold (ns, run final-9)
+.. list-table:: Port slack of the final revision, setup / hold (ns, run final-10)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -245,35 +245,35 @@ The worst slack over each group of ports in mode ``func``, with the budgets abov
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``ing_*`` (inputs)
-     - +2.884 / +0.435
-     - +4.125 / +0.211
-     - +4.636 / +0.114
+     - +2.872 / +0.462
+     - +4.103 / +0.221
+     - +4.643 / +0.112
    * - ``fwd_ready`` (input)
-     - +1.170 / +1.179
-     - +3.041 / +0.564
-     - +3.756 / +0.341
+     - +1.377 / +1.200
+     - +3.158 / +0.621
+     - +3.820 / +0.391
    * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +1.570 / +1.427
-     - +3.180 / +0.768
-     - +3.847 / +0.496
+     - +2.031 / +1.508
+     - +3.423 / +0.795
+     - +3.996 / +0.499
    * - ``egr_tready`` (input)
-     - +1.087 / +0.948
-     - +3.216 / +0.465
-     - +4.053 / +0.278
+     - +1.505 / +0.826
+     - +3.432 / +0.401
+     - +4.200 / +0.247
    * - the other ``egr_*`` ports (outputs)
-     - +2.673 / +0.975
-     - +3.980 / +0.518
-     - +4.521 / +0.330
+     - +2.200 / +1.163
+     - +3.725 / +0.615
+     - +4.374 / +0.388
    * - ``ahb_*`` inputs
-     - +7.806 / +0.536
-     - +9.280 / +0.229
-     - +9.851 / +0.112
+     - +7.767 / +0.538
+     - +9.255 / +0.228
+     - +9.835 / +0.114
    * - ``ahb_*`` outputs
-     - +9.294 / +0.933
-     - +9.970 / +0.452
-     - +10.229 / +0.273
+     - +9.347 / +0.930
+     - +10.006 / +0.455
+     - +10.256 / +0.275
 
-.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-9)
+.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-10)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -282,33 +282,33 @@ The worst slack over each group of ports in mode ``func``, with the budgets abov
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``ing_*`` (inputs)
-     - +0.850 / +0.426
-     - +2.316 / +0.195
-     - +2.904 / +0.097
+     - +1.113 / +0.300
+     - +2.439 / +0.148
+     - +2.962 / +0.086
    * - ``fwd_ready`` (input)
-     - +0.216 / +1.118
-     - +1.756 / +0.587
-     - +2.362 / +0.345
+     - +0.652 / +1.004
+     - +1.946 / +0.493
+     - +2.445 / +0.306
    * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +0.647 / +1.386
-     - +1.950 / +0.733
-     - +2.477 / +0.459
+     - +0.989 / +1.344
+     - +2.110 / +0.720
+     - +2.573 / +0.448
    * - ``egr_tready`` (input)
-     - +0.338 / +1.120
-     - +2.069 / +0.540
-     - +2.698 / +0.311
+     - +0.382 / +1.246
+     - +2.156 / +0.583
+     - +2.814 / +0.322
    * - the other ``egr_*`` ports (outputs)
-     - +1.011 / +1.056
-     - +2.303 / +0.546
-     - +2.831 / +0.334
+     - +0.944 / +0.851
+     - +2.280 / +0.462
+     - +2.833 / +0.291
    * - ``ahb_*`` inputs
-     - +7.021 / +0.522
-     - +8.981 / +0.222
-     - +9.714 / +0.110
+     - +7.110 / +0.522
+     - +9.025 / +0.220
+     - +9.731 / +0.109
    * - ``ahb_*`` outputs
-     - +9.236 / +0.924
-     - +9.960 / +0.453
-     - +10.221 / +0.274
+     - +9.132 / +0.934
+     - +9.896 / +0.458
+     - +10.187 / +0.278
 
 The jitter and the skew between your port registers and the block's must fit inside the uncertainty given above.
 In scan shift, both clocks run at 25 MHz.
@@ -439,8 +439,8 @@ At 104 MHz software leaves ``PRESCALE`` at its reset value.
 
 The grade's slack at its ports is given with the other configurations' under Port slack above.
 
-Balance your port registers against the grade's own mean register arrival, 3.09 ns at ss, 1.76 ns at tt and 1.18 ns at ff for ``clk`` (run grade-9), which is 0.06 ns, 0.04 ns and 0.02 ns later than the final revision's (3.03, 1.72 and 1.16 ns in run final-9).
-The grade draws about 290 mW on the workload against 242 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.
+Balance your port registers against the grade's own mean register arrival, 3.03 ns at ss, 1.72 ns at tt and 1.16 ns at ff for ``clk`` (run grade-10), which is 0.06 ns, 0.03 ns and 0.02 ns later than the final revision's (2.97, 1.69 and 1.14 ns in run final-10).
+The grade draws about 288 mW on the workload against 241 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.
 
 Spare cells and metal revision 1
 --------------------------------

@@ -1431,16 +1431,18 @@ The first is 2% of the standard cells of the synthesized netlist, divided by nin
 The second is the number of clusters that the plan below needs to bring every register within reach.
 The spares are standard cells, so they count in the utilization like every other cell.
 
-.. table:: Spare clusters of each configuration (routed layouts of runs signoff-17, final-9 and grade-9)
+.. table:: Spare clusters of each configuration (routed layouts of runs signoff-18, final-10 and grade-10)
 
    =============  ================  ==========  =============  ========  ===============  ================
    Configuration  Synthesized       2% count    Placed         Cells     Share            Farthest
                   cells                         clusters                                  register (um)
    =============  ================  ==========  =============  ========  ===============  ================
-   Base           16,308            36          36             324       1.99%            189.7
-   Final          18,184            40          40             360       1.98%            187.3
-   Grade          18,276            41          41             369       2.02%            218.0 (missed)
+   Base           16,308            36          36             324       1.99%            184.8
+   Final          18,184            40          40             360       1.98%            183.0
+   Grade          18,276            41          44             396       2.17%            213.5 (missed)
    =============  ================  ==========  =============  ========  ===============  ================
+
+The grade's three clusters over its 2% count are the second cover's, which add nothing there (step 7 below).
 
 The flow inserts the clusters after global placement, in a stage of its own (``flow/spares.tcl``), fixes them, and marks the gates, the tie cell and the tie nets dont_touch.
 The flop is left free, since the clock tree builder stops on a dont_touch flop, and nothing else touches it because no clock or signal net reaches it.

@@ -191,3 +191,26 @@ The final revision's release run is the sign-off command with ``--release`` on t
 The die-area goal fails at the release bars as in every release, and the slew limit fails on the four pins that run final-9 found, which ``signoff/pending`` now lists; every other check passes, the frozen check, equivalence and the record check among them.
 Release 1.4 is delivered with no configuration signed off at every target, for the die area, the base's utilization floor, the clock tree, the final revision's slew limit and metal revision 1's frozen and slew checks (``runs/unit-regions.rst``).
 The hand-off views of release 1.4 were not written in this release.
+
+Release 1.4.1 (run rel141-final)
+================================
+
+The final revision's release run is the sign-off command with ``--release`` on the layout of run final-10, in the same clean clone at commit 3844768, without a rebuild: ``signoff run signoff/sanaga_oam_final.toml -D build=build/final -D base=build/base --release -j 6 --out build/final/signoff/release``.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 376 s
+   PASS  electrical   19 of 19 items passed, 977 s
+   PASS  slack        45 of 45 items passed, 980 s
+   PASS  lvs          11 of 11 items passed, 1269 s
+   PASS  drc          3 of 3 items passed, 1858 s
+   PASS  gatesim      24 of 24 items passed, 2370 s
+   PASS  mutants      2 of 2 items passed, 2874 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.1153e+06 (at most 4.646e+06)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sanaga_oam_final (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+The die-area goal fails at the release bars as in every release, and every other check passes, the slew limit among them, which failed in release 1.4's release run.
+Release 1.4.1 is delivered with no configuration signed off at every target, for the die area, the base's utilization floor, the clock tree, the grade's spare reach and metal revision 1's slew limit (``runs/release-1.4.1.rst``).

@@ -7,6 +7,7 @@ The grade's runs are at 8.0 ns; those that stopped at GDS give the router's own 
 Runs grade-1 to grade-4, spare-1, metal-a1 to metal-a4, spare-ko and regions-1 to regions-12 ran from working copies of the commit named, with the changes that the run record lists, which later commits hold or leave out.
 The rows of regions-1 to regions-12 give the base's layout, and the run record gives the final revision's and the grade's where they were built.
 The rows of spare-1 and spare-ko give the base's layout, and those of metal-a1 to metal-a4 the partial sign-off runs of metal revision 1's failed gate placements.
+The trials slew-1 to slew-8 and the metal ECO attempts of release 1.4.1 ran from working copies of commit 8a66b18 and have no rows; ``runs/release-1.4.1.rst`` gives what each showed.
 Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
@@ -83,4 +84,9 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    grade-9        2c74048  sign-off, OPEN      +0.216    0      +0.097     2,377     0           0.386       ``runs/unit-regions.rst``
    metal-3        2c74048  sign-off, partial   not read  0      not read   not run   0           not read    ``runs/unit-regions.rst``
    rel14-final    2c74048  release, FAIL       +0.539    0      +0.110     1,407     0           0.375       ``runs/release.rst``
+   signoff-18     3844768  sign-off, OPEN      +1.178    0      +0.110     331       0           0.344       ``runs/release-1.4.1.rst``
+   final-10       3844768  sign-off, OPEN      +0.629    0      +0.102     1,087     0           0.384       ``runs/release-1.4.1.rst``
+   grade-10       3844768  sign-off, OPEN      +0.153    0      +0.086     2,575     0           0.374       ``runs/release-1.4.1.rst``
+   metal-4        3844768  sign-off, OPEN      +0.630    0      +0.102     not run   0           0.384       ``runs/release-1.4.1.rst``
+   rel141-final   3844768  release, FAIL       +0.629    0      +0.102     1,087     0           0.384       ``runs/release.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================
