@@ -75,7 +75,9 @@ The length is counted from ``ing_tkeep`` on the last beat, whose set bits must b
 A 28-byte CC frame is four beats with ``ing_tkeep`` 0xF0 on the last; a 12-byte PSC or RPS message is two beats with 0xF0 on the last.
 A frame with a wrong header, an unknown channel type, or another length is discarded and counted in ``CNT_DISCARDS``.
 So is a frame for a lane that does not exist, a frame on a disabled path, and a frame whose first beat arrives before initialization ends.
-Every beat before the last must have ``ing_tkeep`` 0xFF, and the reserved byte of the header is ignored.
+Every beat before the last must have ``ing_tkeep`` 0xFF.
+A frame that breaks either ``ing_tkeep`` rule is discarded and counted in ``CNT_DISCARDS``.
+The reserved byte of the header is ignored.
 
 Forwarding updates
 ------------------
@@ -93,7 +95,7 @@ An update is transferred in a cycle in which ``fwd_valid`` and ``fwd_ready`` are
    27     selected        0 working (ring: short way), 1 protection (ring: long way)
    26     west_forward    Ring: west port passes traffic; linear: 1
    25     east_forward    Ring: east port passes traffic; linear: 1
-   24:22  state           Group state (specification, group-table word)
+   24:22  state           Group state (codes in the specification, group engine)
    21:18  local_request   Request code that the group sends
    17:14  remote_request  Last request code received
    13:0   sequence        Count of updates sent, modulo 16,384
@@ -152,13 +154,14 @@ The ranking, the states and the messages are in the specification (group engine)
 
 .. table:: Timing of reactions
 
-   ===================================  =======================================================================================================
-   Case                                 Bound
-   ===================================  =======================================================================================================
-   LOC declared                         more than 28 and at most 29 eighths of the interval after the last frame, plus one sweep (1,024 cycles)
-   Defect to forwarding update          8 cycles after the event leaves its lane queue, without contention
-   Switch after a working-path failure  12 ms for the 3.3 ms interval; always within 50 ms
-   ===================================  =======================================================================================================
+   =====================================  ==================================================================================================================
+   Case                                   Bound
+   =====================================  ==================================================================================================================
+   LOC declared                           more than 28 and at most 29 eighths of the interval after the last frame, plus one sweep (1,024 cycles)
+   Defect to forwarding update            8 cycles after the event leaves its lane queue, without contention
+   Received message to forwarding update  at most 20 cycles after the last beat of a PSC or RPS message that changes a group's selection, without contention
+   Switch after a working-path failure    12 ms for the 3.3 ms interval, and within 50 ms on the 3.3 ms and 10 ms intervals
+   =====================================  ==================================================================================================================
 
 An update is sent when a group's selected path or port state changes, and after every write of its group word.
 Its state field is the state at that moment, so it can lag later state changes that keep the selection.
@@ -190,9 +193,9 @@ Reserved bits read 0 and ignore writes.
 
 .. table:: Control and status registers
 
-   =======  ==================  ====  ===========  =================================================================
+   =======  ==================  ====  ===========  ======================================================================================================================================
    Address  Name                Type  Reset        Contents
-   =======  ==================  ====  ===========  =================================================================
+   =======  ==================  ====  ===========  ======================================================================================================================================
    0x0000   ``ID``              RO    0x5A0A_0100  Block identifier and revision
    0x0004   ``STATUS``          RO    0x800        Bit 0: initialization done; bits 11:8: ``NUM_LANES``
    0x0008   ``PRESCALE``        RW    104          Bits 7:0: cycles per microsecond tick (0 acts as 1)
@@ -205,10 +208,10 @@ Reserved bits read 0 and ignore writes.
    0x0030   ``CNT_SWEEPS``      RO    0            Completed sweeps of the path banks (one every 1,024 cycles)
    0x0034   ``CNT_UPDATES``     RO    0            Forwarding updates transferred
    0x0038   ``CNT_MESSAGES``    RO    0            Messages transferred
-   0x003C   ``CNT_OWED``        RO    0            Engine decisions that left an owed bit set, retries included
-   =======  ==================  ====  ===========  =================================================================
+   0x003C   ``CNT_OWED``        RO    0            Engine decisions that wanted to send an update or a message and found no room, counted once per decision, owed-update retries included
+   =======  ==================  ====  ===========  ======================================================================================================================================
 
-For a linear group, switchover bits 1 and 2 read 1 once the group has been evaluated; initialization leaves them 0.
+For a linear group, switchover bits 1 and 2 read 1 after every write of the group word, enabled or not; initialization leaves them 0.
 ``STATUS`` reads 1 in bit 0 whenever an access gets OKAY, because accesses get ERROR until initialization ends.
 Counters wrap at 2^32, are cleared only by ``rst_n``, and lag the events that they count by a few cycles.
 Every frame is counted once, in ``CNT_FRAMES``, ``CNT_DISCARDS`` or ``CNT_DROPS``.
@@ -258,7 +261,7 @@ Resets
      - What it does alone
    * - ``rst_n``
      - 4 ``hclk`` cycles (80 ns)
-     - Clears the core, the tables (by the initialization pass) and the counters. Open and new AHB accesses get ERROR until initialization ends. An access that the core had already performed when ``rst_n`` fell may have sent its forwarding update or message before the reset, because the acknowledgement needs two ``hclk`` cycles to reach the bridge; the reset then clears its effect on the tables. No other access answered ERROR is performed.
+     - Clears the core, the tables (by the initialization pass) and the counters. Open and new AHB accesses get ERROR until initialization ends. An access that the core had already performed when ``rst_n`` fell may have sent its forwarding update or message before the reset, because the acknowledgement needs two ``hclk`` cycles to reach the bridge; the reset then clears its effect on the tables. No other access answered ERROR is performed. A message whose first beat has been transferred is abandoned, so OAM insertion that is not reset with the core sees that beat followed by the next message and must discard the packet.
    * - ``hresetn``
      - 4 ``hclk`` cycles (80 ns)
      - Clears the bridge. An access cut short may or may not have been performed: the core finishes an access that it has started. The core keeps running, and the first transfer after the release is accepted.
@@ -430,13 +433,13 @@ The same procedure applies to paths in LOC.
 
 .. table:: Timing of fault reactions (P is the fault tick period, see Timeout)
 
-   ==================================  =========================================================================================================================================================================
+   ==================================  ===========================================================================================================================================================================================================
    Case                                Bound
-   ==================================  =========================================================================================================================================================================
+   ==================================  ===========================================================================================================================================================================================================
    Fault message to forwarding update  At most 20 cycles after the last beat of a message that changes a group's selection, without contention and with room in the event queue
-   Switch after LKR or AIS with L      At most 20 cycles after the last beat of the message, without contention and with room in the event queue, and never later than LOC would switch the group (within 50 ms)
+   Switch after LKR or AIS with L      At most 20 cycles after the last beat of the message, without contention and with room in the event queue, and never later than LOC would switch the group (within 50 ms on the 3.3 ms and 10 ms intervals)
    Condition ended by the timeout      The aging visit that ends it reads the entry at least 3P - 1,019 and at most 4P + 1,040 cycles after the last beat of the last message that set or refreshed it
-   ==================================  =========================================================================================================================================================================
+   ==================================  ===========================================================================================================================================================================================================
 
 A report of an ended condition leaves an empty lane queue five cycles after that read, and the bound of Timing of reactions applies from there.
 
@@ -444,6 +447,7 @@ Timeout
 ~~~~~~~
 
 Conditions age against the fault tick, whose period P is ``FAULT_PERIOD`` bits 7:0 times 125,000 microsecond ticks, that is ``FAULT_PERIOD[7:0]`` x 125,000 x ``PRESCALE`` cycles (125 ms for each unit at the reset ``PRESCALE``).
+The first fault tick comes 125,000 microsecond ticks after ``rst_n`` is released, whatever ``FAULT_PERIOD`` holds, and later ticks every P.
 The first sweep pass of each lane that starts after a tick is an aging pass, and it visits every entry once.
 An aging visit to an entry with a condition adds one to ``fault_age``, and a visit that finds ``fault_age`` at 3 ends the condition, clears ``fault_age`` and adds one to ``CNT_FAULT_EXPIRIES``.
 The fourth aging visit after the last message that set or refreshed a condition therefore ends it.

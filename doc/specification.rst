@@ -113,7 +113,7 @@ Group-table word
    31     enable       Group is provisioned
    30     ring         0 linear (PSC), 1 ring (RPS)
    29     revertive    Linear only: revert to working after wait-to-restore
-   28:26  state        Protection state (tables below)
+   28:26  state        Protection state (codes under Group engine)
    25     sf_work      Signal fail on the working path (ring: west span)
    24     sf_prot      Signal fail on the protection path (ring: east span)
    23:22  admin        Operator command in force: 0 none, 1 MS, 2 FS, 3 LO
@@ -228,7 +228,7 @@ A software access is issued in the first odd cycle after its request, so it is a
 A CC frame on an enabled path sets ``stamp`` to the current eighth count of the path's interval.
 If ``loc`` was set, it clears ``loc`` and reports the change.
 The RDI flag of a frame is its diagnostic code equal to 1 (Control Detection Time Expired, RFC 5880, Section 4.1).
-When three consecutive frames carry an RDI flag that differs from ``rdi``, ``rdi`` takes the new value; a frame whose flag equals ``rdi`` clears ``integ``.
+When three consecutive frames carry an RDI flag that differs from ``rdi``, ``rdi`` takes the new value and ``integ`` returns to 0; a frame whose flag equals ``rdi`` clears ``integ``.
 RDI is kept for software and does not enter protection, because PSC carries the far end's requests.
 A PSC or RPS record on an enabled path becomes an event with the path's group and role, and needs no write.
 Frames on a disabled path are discarded and counted.
@@ -291,8 +291,10 @@ A visit is due at every microsecond tick in which a 12-bit accumulator, advanced
 The accumulator advances only while no visit waits for the arbiter, so with a small ``PRESCALE`` a pass lasts longer than 3.3 ms.
 Every 32nd pass is a WTR pass, in which each visit decrements a running WTR count.
 Every ``REFRESH_PASSES``-th pass (reset 1,515, about 5 s) is a refresh pass, in which each enabled group sends its current message again.
+A pass is a refresh pass when at least ``REFRESH_PASSES`` passes, itself included, have begun since the last refresh pass or ``rst_n``, so a new value applies from the next pass.
+A value that reaches the time base in the last cycle of a pass applies one pass later, because the next pass's flag is worked out a cycle ahead.
 
-The engine pulses ``owed_set`` whenever a decision leaves an owed bit set, including an owed-update event that still finds no room.
+The engine pulses ``owed_set`` once for every decision that wants to send an update or a message and finds no room, an owed-update event that still finds none included.
 Each pulse reloads the scan with a pass of 2,048 visits from its current group.
 The scan offers one owed-update event per cycle while no other source requests and both FIFOs have room.
 A pass that ends while a group is still owed is therefore always followed by another.
@@ -338,21 +340,22 @@ The higher-ranked of the two decides the next state, and the local request wins 
 
 .. table:: Next state from the deciding request
 
-   ==========  ==================  ==========
-   Deciding    Next state          Selected
-   ==========  ==================  ==========
-   LO or SF-P  Unavailable         working
-   FS or MS    Protect (admin)     protection
-   SF          Protect (failure)   protection
-   WTR         WTR                 protection
-   DNR         DNR                 protection
-   NR          Normal (see below)  working
-   ==========  ==================  ==========
+   ==========  ==================  ====  ==========
+   Deciding    Next state          Code  Selected
+   ==========  ==================  ====  ==========
+   LO or SF-P  Unavailable         1     working
+   FS or MS    Protect (admin)     3     protection
+   SF          Protect (failure)   2     protection
+   WTR         WTR                 4     protection
+   DNR         DNR                 5     protection
+   NR          Normal (see below)  0     working
+   ==========  ==================  ====  ==========
 
 A group in Protect (failure) leaves it through WTR, with ``wtr`` loaded from ``WTR_TIME``, in a revertive group, or through DNR in a non-revertive one.
 This happens when ``sf_work`` clears, and also when the remote request falls to NR or DNR while no local request of MS or above remains.
 The second rule covers a failure seen at both ends: without it, the end whose own failure cleared first would return to working without waiting, as the two-end model showed.
 With ``WTR_TIME`` at zero a revertive group goes straight to Normal.
+The exit gives the new local request, which is then ranked against the remote request, so a remote WTR or DNR that outranks it decides as in the table (a revertive group with ``WTR_TIME`` at zero under a remote DNR ends in DNR).
 ``wtr`` is loaded when WTR is entered and is zero in every other state, and a remote WTR or DNR decides as in the table with no local count running.
 The count is decremented by timer visits in WTR passes, and reaching zero ends the local WTR request.
 A new command replaces the one in force, and the clear command removes it.
@@ -374,23 +377,25 @@ Ring protection (RPS)
 Ring groups run a reduced form of the RPS protocol of MPLS-TP shared-ring protection (RFC 8227, Section 5), for the node's two spans.
 The local request is LP if ``admin`` is LO; else FS if ``admin`` is FS; else SF if ``sf_work`` or ``sf_prot``; else MS if ``admin`` is MS; else WTR in state Pending with ``wtr`` not zero; else NR.
 FS and MS act on the west span.
-In Switch the west span is blocked for FS, MS and a west SF, and the east span for an east SF.
+In Switch the west span is blocked when the local request is FS or MS or the west span has SF, and the east span when it has SF, whichever request decides.
 
 .. table:: Ring states
 
-   =======  ===========================  ===================  =========
-   State    Entered when                 Ports                Selected
-   =======  ===========================  ===================  =========
-   Idle     no request, or LP            both forward         short way
-   Switch   local FS, SF or MS decides   failed span blocked  long way
-   Pass     remote FS, SF or MS decides  both forward         long way
-   Pending  a Switch held for SF ends    both forward         long way
-   =======  ===========================  ===================  =========
+   =======  ====  ===========================  ===================  =========
+   State    Code  Entered when                 Ports                Selected
+   =======  ====  ===========================  ===================  =========
+   Idle     0     no request, or LP            both forward         short way
+   Switch   1     local FS, SF or MS decides   failed span blocked  long way
+   Pass     2     remote FS, SF or MS decides  both forward         long way
+   Pending  3     a Switch held for SF ends    both forward         long way
+   =======  ====  ===========================  ===================  =========
 
 A Switch held for FS or MS returns to Idle at once when the command clears, as any Switch does with ``WTR_TIME`` at zero.
 As in linear groups, the higher of the local and remote requests decides and the local request wins a tie.
 A remote WTR keeps a node in Pass and moves a node in any other state to Idle when no local request holds; a remote NR with no local request returns it to Idle.
+A Switch held for SF that ends goes to Pending, with ``wtr`` loaded, also under a remote WTR.
 Pending ends in Idle when ``wtr`` reaches zero.
+A ring node sends its local request if it ranks at least as high as the remote one, else NR.
 In Switch the node sends its request east when the west span is blocked and west otherwise; in Pending it sends WTR east; in Idle and Pass it sends toward the span of the last received request.
 RPS messages carry zero in the FPath and Path fields.
 A forwarding update is sent when the selected way or either port state changes.
@@ -838,7 +843,7 @@ Whether AIS should suppress only the report of LOC to software or also the prote
 With ``ais_hold`` at 0, AIS suppresses the reporting of LOC to software, not the signal fail that LOC raises.
 The sweep declares LOC on a path in AIS as on any other path, the group switches within the LOC bound, and only the path read hides the LOC while AIS is in force.
 When AIS ends while continuity is still lost, the group sees no change, because ``loc`` has held the signal fail throughout.
-This keeps the 50 ms switch for every loss of continuity, which the requirements keep for the final revision, and it follows MPLS Fault Management OAM, Section 2.1, where the purpose of AIS is to suppress alarms and only the L flag asks for recovery.
+This keeps the switch within the LOC bound for every loss of continuity, and so within 50 ms on the 3.3 ms and 10 ms intervals, as in the base, and it follows MPLS Fault Management OAM, Section 2.1, where the purpose of AIS is to suppress alarms and only the L flag asks for recovery.
 With ``ais_hold`` at 1, AIS without the L flag also holds off protection, because ``loc`` leaves the signal fail while ``fault_ais`` is set, so the group is not switched by LOC while AIS is in force.
 The lane still declares LOC and still hides it from the path read.
 The bit is one term of the signal fail in each lane, registered in ``oam_regs`` and carried to the lanes beside the fault tick.
