@@ -115,4 +115,27 @@ $(SIM_EXE) sim --top reset_x_tb --seed 1 -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
 test $${PIPESTATUS[0]} -eq 0 && grep -q '^reset x: PASS' $(RESET_X_DIR)/sim.log
 endef
 
+# Benches of the owed outputs and the bus resets, beside the locked one. They read the base's own tree, or
+# build/$(REV)/src for the other revisions, and the target fails if either fails.
+INTERFACE_SRC = $(or $(SRC_DIR),.)
+INTERFACE_DIR = $(BUILD_DIR)/interface_bench
+INTERFACE_BENCHES := interface bridge_reset
+
+.PHONY: interface-bench
+interface-bench:
+	rm -rf $(INTERFACE_DIR) && mkdir -p $(INTERFACE_DIR)
+	status=0; \
+	for bench in $(INTERFACE_BENCHES); do \
+		echo "interface bench: $$bench on $(REV)"; \
+		printf '%s\n' -I $(INTERFACE_SRC)/tb -I $(INTERFACE_SRC)/model -DFUNCTIONAL -DUNIT_DELAY= \
+			$(foreach model,$(CELL_MODELS),-v $(model)) $(RTL_FILES) \
+			$(INTERFACE_SRC)/model/sram/*.sv $(INTERFACE_SRC)/model/oam_model.sv \
+			$(INTERFACE_SRC)/tests/$${bench}_tb.sv > $(INTERFACE_DIR)/$$bench.f; \
+		$(TIME) $(SIM_EXE) sim -f $(INTERFACE_DIR)/$$bench.f --top $${bench}_tb --seed 1 --timescale 1ns/1ps \
+			--cache $(INTERFACE_DIR)/cache 2>&1 | tee $(INTERFACE_DIR)/$$bench.log; \
+		test $${PIPESTATUS[0]} -eq 0 && grep -q "^$${bench//_/ }: PASS" $(INTERFACE_DIR)/$$bench.log \
+			|| { echo "interface bench: $$bench FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
 endif
