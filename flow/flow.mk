@@ -239,9 +239,14 @@ floorplan-check-fault:
 	done; \
 	exit $$status
 
+# The checks that scripts/listed.sh judges end with 3 on misses alone. Make ends with 2 on any failed
+# recipe, so each of them appends its status to CHECK_STATUS_FILE where one is named.
+record_status = test -z "$${CHECK_STATUS_FILE:-}" || echo $$status >> "$$CHECK_STATUS_FILE"; exit $$status
+
 utilization:
 	UTIL_LAYOUT=$(CHECK_LAYOUT) UTIL_LEFS="$(TECH_LEF_FILE) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
-	$(PNR_SCRIPT) scripts/utilization.tcl
+	$(PNR_SCRIPT) scripts/utilization.tcl; \
+	status=$$?; $(record_status)
 
 # Print the supply feed points for the sign-off configuration.
 power-sources:
@@ -462,9 +467,10 @@ clock-tree-check:
 		CLOCK_MEAN_MAX_NS=$(CLOCK_MEAN_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
 		CLOCK_SRAM_OFFSET_MAX_NS=$(CLOCK_SRAM_OFFSET_MAX_NS) \
 		$(PNR_SCRIPT) scripts/clock_tree_check.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_$$mode.log; \
-		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		code=$${PIPESTATUS[0]}; \
+		case $$code in 0) ;; 3) test $$status -ne 0 || status=3 ;; *) status=$$code ;; esac; \
 	done; \
-	exit $$status
+	$(record_status)
 
 final-utilization:
 	$(MAKE) --no-print-directory utilization CHECK_LAYOUT=$(FINAL_ODB)
@@ -479,16 +485,22 @@ SPARE_CHECK_ENV = CHECK_LAYOUT=$(FINAL_ODB) SPARE_REACH_UM=$(SPARE_REACH_UM) SPA
 spare-check:
 	mkdir -p $(CHECK_DIR)
 	$(SPARE_CHECK_ENV) SPARE_USED="$(SPARE_USED)" $(PNR_SCRIPT) scripts/spare_check.tcl 2>&1 | tee $(CHECK_DIR)/spare_check.log; \
-	test $${PIPESTATUS[0]} -eq 0
+	status=$${PIPESTATUS[0]}; $(record_status)
 
+# A missing cell must fail outright with status 2. A missing cluster leaves registers beyond the reach,
+# each one a miss, whatever else it fails.
 spare-check-fault:
 	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for remove in spare00_mux2 nearest; do \
-		if $(SPARE_CHECK_ENV) SPARE_REMOVE=$$remove $(PNR_SCRIPT) scripts/spare_check.tcl > $(CHECK_DIR)/spare_check_$$remove.log 2>&1; then \
-			echo "spare check fault: the check passed with $$remove removed"; status=1; \
+		$(SPARE_CHECK_ENV) SPARE_REMOVE=$$remove $(PNR_SCRIPT) scripts/spare_check.tcl > $(CHECK_DIR)/spare_check_$$remove.log 2>&1; \
+		code=$$?; \
+		if [ $$remove = spare00_mux2 ]; then \
+			test $$code -eq 2 || { echo "spare check fault: status $$code with $$remove removed, not 2"; status=1; }; \
+			grep "spare check: FAIL spare00 lacks its mux2" $(CHECK_DIR)/spare_check_$$remove.log || { echo "spare check fault: no failure line with $$remove removed"; status=1; }; \
 		else \
-			grep "spare check: FAIL " $(CHECK_DIR)/spare_check_$$remove.log || { echo "spare check fault: no failure line with $$remove removed"; status=1; }; \
+			test $$code -eq 2 -o $$code -eq 3 || { echo "spare check fault: status $$code with $$remove removed, not 2 or 3"; status=1; }; \
+			grep -m 5 "^miss: reach/" $(CHECK_DIR)/spare_check_$$remove.log || { echo "spare check fault: no register beyond the reach with $$remove removed"; status=1; }; \
 		fi; \
 	done; \
 	exit $$status

@@ -2,36 +2,49 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow clock_arrivals.tcl]
 
+# The check ends with 3 when its only failures are figures over their limits, each on a line of its own
+# that scripts/listed.sh reads, and with 2 on any other failure. The tool's own errors end with 1.
 set started [clock seconds]
+foreach name {CLOCK_MODE CLOCK_LAYOUT CLOCK_SDC CLOCK_MACRO_LIBS CLOCK_SPEF_DIR CLOCK_MEAN_MAX_NS CLOCK_SKEW_MAX_NS \
+        CLOCK_SRAM_OFFSET_MAX_NS} {
+    if {![info exists ::env($name)]} {
+        puts "clock tree: FAIL, $name is not set"
+        exit 2
+    }
+}
 set mode $::env(CLOCK_MODE)
 set limits [dict create mean $::env(CLOCK_MEAN_MAX_NS) skew $::env(CLOCK_SKEW_MAX_NS) sram $::env(CLOCK_SRAM_OFFSET_MAX_NS)]
 dict for {name limit} $limits {
     if {![string is double -strict $limit]} {
         puts "clock tree: FAIL, the $name limit '$limit' is no number"
-        exit 1
+        exit 2
     }
 }
 puts "clock tree: mode $mode, layout $::env(CLOCK_LAYOUT)"
 set corners [read_corners "clock tree" $::env(CLOCK_LAYOUT) $::env(CLOCK_SDC) $::env(CLOCK_MACRO_LIBS) $::env(CLOCK_SPEF_DIR)]
 
-# A figure that cannot be read counts as one over its limit.
 set failures 0
+set misses 0
 proc fail {message} {
     puts "clock tree: FAIL, $message"
     incr ::failures
 }
 
-# Print a figure, judged against its limit, or only shown where the limit is empty.
-proc figure {clock corner label value limit detail} {
+# Print a figure, judged against its limit, or only shown where the limit is empty. A figure over its
+# limit is a miss, named by clock, corner and figure.
+proc figure {clock corner label name value limit detail} {
     set bound ""
     if {$limit eq ""} {
         set status info
     } else {
         set bound [format " (limit %.3f)" $limit]
-        set status [expr {$value > $limit ? "FAIL" : "ok"}]
-        if {$value > $limit} { incr ::failures }
+        set status [expr {$value > $limit ? "miss" : "ok"}]
     }
     puts [format "clock tree: %-4s %-5s %-7s %s %.3f ns%s, %s" $status $clock $corner $label $value $bound $detail]
+    if {$status eq "miss"} {
+        puts [format "miss: %s/%s/%s %.3f ns over %s" $clock $corner $name $value $limit]
+        incr ::misses
+    }
 }
 
 # Return the earliest and latest arrival and their pins.
@@ -111,30 +124,35 @@ foreach clock $clocks {
         set registers [dict get $arrivals registers]
         set mean [mean_of [dict values $registers]]
         lassign [extremes $registers] earliest - latest -
-        figure $clock $corner "mean register arrival" $mean [expr {$judged ? [dict get $limits mean] : ""}] \
+        figure $clock $corner "mean register arrival" mean $mean [expr {$judged ? [dict get $limits mean] : ""}] \
             [format "%d registers at %.3f to %.3f ns" [dict size $registers] $earliest $latest]
 
         # skew over registers and SRAMs
         lassign [extremes [concat $registers [dict get $arrivals srams]]] earliest first latest last
         set skew [expr {$latest - $earliest}]
-        figure $clock $corner skew $skew [dict get $limits skew] \
+        figure $clock $corner skew skew $skew [dict get $limits skew] \
             [format "%.3f ns at %s to %.3f ns at %s" $earliest $first $latest $last]
 
-        # SRAM clock pins against the mean
+        # SRAM clock pins against the mean, each one a figure
         set srams [dict get $arrivals srams]
         if {[dict size $srams]} {
             set worst -1.0
             dict for {pin arrival} $srams {
-                if {abs($arrival - $mean) > $worst} {
-                    set worst [expr {abs($arrival - $mean)}]
-                    set offset [expr {$arrival - $mean}]
-                    set worst_pin [get_full_name $pin]
+                set offset [expr {$arrival - $mean}]
+                set name [get_full_name $pin]
+                if {abs($offset) > $worst} {
+                    set worst [expr {abs($offset)}]
+                    set worst_offset $offset
+                    set worst_pin $name
+                }
+                if {$judged && abs($offset) > [dict get $limits sram]} {
+                    figure $clock $corner "SRAM offset" offset/$name [expr {abs($offset)}] [dict get $limits sram] \
+                        [format "%+.3f ns from the mean at %s" $offset $name]
                 }
             }
             lassign [extremes $srams] earliest - latest -
-            figure $clock $corner "SRAM offset" $worst [expr {$judged ? [dict get $limits sram] : ""}] \
-                [format "%d SRAM clock pins at %.3f to %.3f ns, worst %+.3f ns from the mean at %s" \
-                    [dict size $srams] $earliest $latest $offset $worst_pin]
+            puts [format "clock tree: info %-5s %-7s %d SRAM clock pins at %.3f to %.3f ns, worst %+.3f ns from the mean at %s" \
+                $clock $corner [dict size $srams] $earliest $latest $worst_offset $worst_pin]
         }
 
         # Show clock gates without a limit, since each gate's clock pin is ahead of its registers by the
@@ -150,7 +168,11 @@ foreach clock $clocks {
 
 puts "clock tree: mode $mode took [expr {[clock seconds] - $started}] s"
 if {$failures} {
-    puts "clock tree: FAIL, $failures figures over their limits in mode $mode"
-    exit 1
+    puts "clock tree: FAIL, $failures failures and $misses figures over their limits in mode $mode"
+    exit 2
+}
+if {$misses} {
+    puts "clock tree: MISS, $misses figures over their limits in mode $mode"
+    exit 3
 }
 puts "clock tree: PASS in mode $mode"

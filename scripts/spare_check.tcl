@@ -1,12 +1,37 @@
 # Spare cell check
 
+# The check ends with 3 when its only failures are registers beyond the reach, each on a line of its own
+# that scripts/listed.sh reads, and with 2 on any other failure. The tool's own errors end with 1.
+foreach name {CHECK_LAYOUT SPARE_NETLIST SPARE_REACH_UM SPARE_SHARE} {
+    if {![info exists ::env($name)]} {
+        puts "spare check: FAIL $name is not set"
+        exit 2
+    }
+}
+foreach name {SPARE_REACH_UM SPARE_SHARE} {
+    if {![string is double -strict $::env($name)]} {
+        puts "spare check: FAIL $name '$::env($name)' is no number"
+        exit 2
+    }
+}
+foreach input [list $::env(CHECK_LAYOUT) $::env(SPARE_NETLIST)] {
+    if {![file readable $input]} {
+        puts "spare check: FAIL cannot read $input"
+        exit 2
+    }
+}
 read_db $::env(CHECK_LAYOUT)
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "spare check: FAIL $::env(CHECK_LAYOUT) holds no design"
+    exit 2
+}
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
 # A metal revision lists the spare cells that it took, which are not held to the tie rules.
 set allow_used [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
 set failures 0
+set misses 0
 
 proc fail {message} {
     global failures
@@ -185,15 +210,20 @@ foreach line $used {
     puts "spare check: in use by a metal change: $line"
 }
 
-# reach of every register
+# Judge the reach of every register, named without the layout's escapes, as a figure of its own.
 set worst 0
 set worst_name ""
 set registers 0
+if {![llength $centres]} {
+    fail "no cluster to measure the registers' reach from"
+}
 foreach inst [$block getInsts] {
+    if {![llength $centres]} break
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} continue
     if {[string match *dlclkp* [$master getName]] || [string match spare* [$inst getName]]} continue
     incr registers
+    set name [string map {\\ {}} [$inst getName]]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -203,17 +233,22 @@ foreach inst [$block getInsts] {
     }
     if {$nearest > $worst} {
         set worst $nearest
-        set worst_name [$inst getName]
+        set worst_name $name
+    }
+    if {$nearest > $reach} {
+        puts [format "miss: reach/%s %.1f um over %s" $name [expr {$nearest / $dbu}] $::env(SPARE_REACH_UM)]
+        incr misses
     }
 }
-puts [format "spare check: %d registers, farthest %.1f um from a cluster (%s), target %.0f um" $registers \
-    [expr {$worst / $dbu}] $worst_name $::env(SPARE_REACH_UM)]
-if {$worst > $reach} {
-    fail [format "register %s lies %.1f um from the nearest cluster" $worst_name [expr {$worst / $dbu}]]
-}
+puts [format "spare check: %d registers, farthest %.1f um from a cluster (%s), target %.0f um, %d beyond" \
+    $registers [expr {$worst / $dbu}] $worst_name $::env(SPARE_REACH_UM) $misses]
 
 if {$failures > 0} {
-    puts "spare check: FAILED ($failures)"
-    exit 1
+    puts "spare check: FAILED ($failures, and $misses registers beyond the reach)"
+    exit 2
+}
+if {$misses > 0} {
+    puts "spare check: MISS, $misses registers beyond the reach"
+    exit 3
 }
 puts "spare check: passed"

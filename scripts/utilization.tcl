@@ -1,13 +1,42 @@
 # Utilization of a placed layout
 
+# The check ends with 3 when the utilization alone misses its target, on a line that scripts/listed.sh
+# reads, and with 2 on any other failure. The tool's own errors end with 1.
+foreach name {UTIL_LAYOUT UTIL_TARGET UTIL_RULE} {
+    if {![info exists ::env($name)]} {
+        puts "utilization: FAIL, $name is not set"
+        exit 2
+    }
+}
+
+# The base revision's target is a floor, since a sparser layout costs die area; the final revision's is a ceiling.
+set target $::env(UTIL_TARGET)
+set rule $::env(UTIL_RULE)
+if {![string is double -strict $target]} {
+    puts "utilization: FAIL, UTIL_TARGET '$target' is no number"
+    exit 2
+}
+if {$rule ni {floor ceiling}} {
+    puts "utilization: FAIL, UTIL_RULE is $rule, not floor or ceiling"
+    exit 2
+}
+set margin [expr {[info exists ::env(CORE_MARGIN)] ? $::env(CORE_MARGIN) : 20.0}]
+set aspect 1.4
+
 # Read the layout, a database or a DEF with its LEF files.
 set layout $::env(UTIL_LAYOUT)
 set inputs [list $layout]
-if {[file extension $layout] eq ".def"} { lappend inputs {*}$::env(UTIL_LEFS) }
+if {[file extension $layout] eq ".def"} {
+    if {![info exists ::env(UTIL_LEFS)]} {
+        puts "utilization: FAIL, UTIL_LEFS is not set"
+        exit 2
+    }
+    lappend inputs {*}$::env(UTIL_LEFS)
+}
 foreach input $inputs {
     if {![file readable $input]} {
         puts "utilization: FAIL, cannot read $input"
-        exit 1
+        exit 2
     }
 }
 if {[file extension $layout] eq ".def"} {
@@ -16,26 +45,11 @@ if {[file extension $layout] eq ".def"} {
 } else {
     read_db $layout
 }
-# The base revision's target is a floor, since a sparser layout costs die area; the final revision's is a ceiling.
-foreach name {UTIL_TARGET UTIL_RULE} {
-    if {![info exists ::env($name)]} {
-        puts "utilization: FAIL, $name is not set"
-        exit 1
-    }
-}
-set target $::env(UTIL_TARGET)
-set rule $::env(UTIL_RULE)
-if {$rule ni {floor ceiling}} {
-    puts "utilization: FAIL, UTIL_RULE is $rule, not floor or ceiling"
-    exit 1
-}
-set margin [expr {[info exists ::env(CORE_MARGIN)] ? $::env(CORE_MARGIN) : 20.0}]
-set aspect 1.4
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
     puts "utilization: FAIL, $layout holds no design"
-    exit 1
+    exit 2
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -61,6 +75,11 @@ foreach inst [$block getInsts] {
     incr cells
 }
 set free_area [expr {$core_area - $macro_area}]
+if {$cells == 0 || $free_area <= 0} {
+    puts [format "utilization: FAIL, %s holds %d standard cells and %.3f mm2 of free core" $layout $cells \
+        [expr {$free_area / 1e6}]]
+    exit 2
+}
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
@@ -81,11 +100,13 @@ puts [format "utilization: %.1f%% of the core less the macros (target %.0f%%); %
 puts [format "utilization: %.0f%% would give a die of %.0f x %.0f um" $target $width $height]
 
 if {$rule eq "floor" && $utilization < $target} {
-    puts [format "utilization: FAIL, %.1f%% is under the target of %.0f%%" $utilization $target]
-    exit 1
+    puts [format "utilization: MISS, %.1f%% is under the target of %.0f%%" $utilization $target]
+    puts [format "miss: utilization %.1f %% under %s" $utilization $target]
+    exit 3
 }
 if {$rule eq "ceiling" && $utilization > $target} {
-    puts [format "utilization: FAIL, %.1f%% is over the limit of %.0f%%" $utilization $target]
-    exit 1
+    puts [format "utilization: MISS, %.1f%% is over the limit of %.0f%%" $utilization $target]
+    puts [format "miss: utilization %.1f %% over %s" $utilization $target]
+    exit 3
 }
 puts [format "utilization: PASS, %.1f%% against the %s of %.0f%%" $utilization $rule $target]
