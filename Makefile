@@ -13,7 +13,7 @@ export UTIL_RULE := ceiling
 export UTIL_TARGET := 58
 endif
 
-.PHONY: all ci test bench clean signoff signoff-revision sources
+.PHONY: all ci test bench clean signoff signoff-revision sources listed-fault
 
 all: place
 
@@ -62,6 +62,10 @@ test: ci
 bench:
 	signoff run signoff/sanaga_oam.toml --only lock,design,bench --out build/bench
 
+# See scripts/listed.sh fail on stand-in checks and pending lists that it must not pass.
+listed-fault:
+	bash scripts/listed_fault.sh
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -86,7 +90,8 @@ SIGNOFF_FLAGS ?=
 
 # Rebuild both revisions and the 125 MHz grade to GDS from clean build folders, ECO included, run the
 # sign-off command whole on each into a folder of its own, then the project's own checks. Every check runs,
-# and the target fails if any fails that signoff/pending does not list.
+# and the target fails if any fails otherwise than on figures that signoff/pending lists, each up to its
+# listed value (scripts/listed.sh).
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/full
 OWN_CHECKS := scan-shift reset-x port-skew clock-tree-check final-utilization floorplan-check spare-check
 signoff:

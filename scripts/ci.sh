@@ -16,7 +16,7 @@ step() {
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: step $name passed in $((SECONDS - start)) s"
-    grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^check:|^utilization:|^clock tree: (PASS|FAIL)|^listed:" "build/ci/$name.log" | head -n 60
+    grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^check:|^utilization:|^clock tree: (PASS|FAIL|MISS)|^miss:|^listed:" "build/ci/$name.log" | head -n 60
   else
     failed=$((failed + 1))
     echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
@@ -36,6 +36,10 @@ step early make early THREADS="$threads"
 # the spare cells against their plan, and the check failing on a layout without some of them
 step spares scripts/listed.sh spare-check make spare-check THREADS="$threads"
 step spares-fault make spare-check-fault THREADS="$threads"
+
+# the pending list's judge failing on stand-in checks: a figure beyond or without its row, a check that
+# cannot finish, and a stale or unreadable row
+step listed-fault make listed-fault
 
 # the final netlist against the RTL
 step equivalence make equivalence-final THREADS="$threads"
