@@ -6,6 +6,8 @@ const
   FIFO_RECORDS: 1;
   CAPACITY: FIFO_RECORDS + 1;
   RESTART_ON_KEEP: 1;
+  FORWARD_OPEN: 1;
+  EGRESS_OPEN: 1;
 
   K_NONE: 0;
   K_SET: 1;
@@ -147,6 +149,22 @@ begin
   undefine f.slot[f.count];
 end;
 
+function updates_sent(): boolean;
+begin
+  for g: group_t do
+    if reference_owed[g].update | sent_update[g].value != reference_word[g].sel then return false; endif;
+  endfor;
+  return update_fifo.count = 0;
+end;
+
+function messages_sent(): boolean;
+begin
+  for g: group_t do
+    if reference_owed[g].message | sent_message[g].value != reference_word[g].msg then return false; endif;
+  endfor;
+  return message_fifo.count = 0;
+end;
+
 function quiescent(): boolean;
 begin
   for s: 2..9 do
@@ -195,7 +213,7 @@ ruleset choice: 0..10; fwd_ready: boolean; egr_ready: boolean do
     update_start: count_t;
     message_start: count_t;
   begin
-    -- arbiter: external event, else the owed scan while both FIFOs have room
+    -- arbiter: external event, else the owed scan while either FIFO has room
     clear_event(next_event);
     if choice >= 1 & choice <= 8 then
       next_event.kind := K_SET;
@@ -207,7 +225,7 @@ ruleset choice: 0..10; fwd_ready: boolean; egr_ready: boolean do
       next_event.kind := K_READ;
       next_event.group := choice - 9;
       budget := budget - 1;
-    elsif scan_left > 0 & update_room & message_room then
+    elsif scan_left > 0 & (update_room | message_room) then
       next_event.kind := K_OWED;
       next_event.group := scan_group;
       scan_group := (scan_group + 1) % GROUPS;
@@ -222,7 +240,7 @@ ruleset choice: 0..10; fwd_ready: boolean; egr_ready: boolean do
 
     -- links: the head of each FIFO sits in the output register, and a record pushed now leaves next cycle
     popped_update := false;
-    if fwd_ready & update_fifo.count > 0 then
+    if fwd_ready & FORWARD_OPEN = 1 & update_fifo.count > 0 then
       r := update_fifo.slot[0];
       assert r.ver > sent_update[r.group].ver "older selection sent after a newer one";
       sent_update[r.group] := r;
@@ -230,7 +248,7 @@ ruleset choice: 0..10; fwd_ready: boolean; egr_ready: boolean do
       popped_update := true;
     endif;
     popped_message := false;
-    if egr_ready & message_fifo.count > 0 then
+    if egr_ready & EGRESS_OPEN = 1 & message_fifo.count > 0 then
       if message_beat = 0 then
         message_beat := 1;
       else
@@ -523,3 +541,9 @@ invariant "every owed bit has a scan or an event still to visit it"
 
 liveness "every owed record is sent once the links take data"
   quiescent();
+
+liveness "every owed update is sent once the forwarding link takes data, whatever the egress link does"
+  updates_sent();
+
+liveness "every owed message is sent once the egress link takes data, whatever the forwarding link does"
+  messages_sent();

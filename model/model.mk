@@ -8,8 +8,10 @@ MODEL_CC ?= cc -O2 -mcx16
 MODEL_RUNS := \
 	'psc_lossless:psc_ends:s/LOSSY:.0;/LOSSY:0;/' \
 	'psc_lossy:psc_ends:s/LOSSY:.0;/LOSSY:1;/' \
-	'pipeline_safety:engine_pipeline:/^liveness/,/quiescent();/d' \
-	'pipeline_drain:engine_pipeline:s/EVENT_BUDGET:.4;/EVENT_BUDGET:3;/'
+	'pipeline_safety:engine_pipeline:/^liveness/,$$d' \
+	'pipeline_drain:engine_pipeline:s/EVENT_BUDGET:.4;/EVENT_BUDGET:3;/' \
+	'pipeline_egress_stalled:engine_pipeline:s/EVENT_BUDGET:.4;/EVENT_BUDGET:3;/;s/EGRESS_OPEN:.1;/EGRESS_OPEN: 0;/;/^liveness "every owed record/,/^$$/d;/^liveness "every owed message/,$$d' \
+	'pipeline_forward_stalled:engine_pipeline:s/EVENT_BUDGET:.4;/EVENT_BUDGET:3;/;s/FORWARD_OPEN:.1;/FORWARD_OPEN: 0;/;/^liveness "every owed record/,/^$$/d;/^liveness "every owed update/,/^$$/d'
 
 .PHONY: model
 

@@ -92,12 +92,13 @@ module oam_event_arb
   end
 
   // Owed-update scan. Each owed_set reloads a full pass from the current group, so a group
-  // whose bit is set behind the scan is still visited.
+  // whose bit is set behind the scan is still visited. The scan offers while either FIFO has
+  // room, because the engine sends the record that has room and keeps the other one owed.
   logic [11:0] scan_left;
   logic [10:0] scan_group;
   logic        scan_offer;
 
-  assign scan_offer = request == '0 && scan_left != '0 && update_room && message_room;
+  assign scan_offer = request == '0 && scan_left != '0 && (update_room || message_room);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
