@@ -3,7 +3,6 @@
 module oam_ahb_bridge (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        core_rst_n,
   input  logic        init_done,
 
   input  logic        ahb_hsel,
@@ -28,26 +27,40 @@ module oam_ahb_bridge (
 
   localparam logic [2:0] SIZE_WORD = 3'd2;
 
-  typedef enum logic [1:0] {
+  // ST_DONE is the last cycle of an acknowledged access, ST_ERROR_FIRST and ST_ERROR_LAST the two
+  // cycles of an ERROR response
+  typedef enum logic [2:0] {
     ST_READY,
     ST_START,
     ST_WAIT,
-    ST_ERROR
+    ST_DONE,
+    ST_ERROR_FIRST,
+    ST_ERROR_LAST
   } bridge_state_t;
 
   bridge_state_t state;
   logic          core_ready;
+  logic          core_live;
+  logic          alive;
   logic          acknowledged;
+  logic          done_error;
 
-  // Clear this synchronizer with the core reset and not with hresetn, so that the bridge answers
-  // ERROR as soon as the core enters reset and still knows the core's state in the first cycle
-  // after hresetn. The flag is low whenever the core reset is released, so the release is safe.
+  // Neither reset clears these two samples of init_done, so that the bridge still knows the
+  // core's state in the first cycle after hresetn. The synchronizer admits a rise of the flag;
+  // core_live takes its fall at the next hclk edge, so that an access that rst_n cuts gets ERROR
+  // even when its acknowledge has already crossed. Every decision reads them as registers.
   oam_sync u_init_sync (
     .clk      (hclk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (init_done),
     .sync_out (core_ready)
   );
+
+  always_ff @(posedge hclk) begin
+    core_live <= init_done;
+  end
+
+  assign alive = core_ready && core_live;
 
   // acknowledge from the core
   oam_sync u_ack_sync (
@@ -57,6 +70,33 @@ module oam_ahb_bridge (
     .sync_out (acknowledged)
   );
 
+  // response, decoded from the state; an acknowledged access ends OKAY only if the core was
+  // still out of reset at the edge that ended its wait
+  always_comb begin
+    case (state)
+      ST_READY: begin
+        ahb_hreadyout = 1'b1;
+        ahb_hresp = 1'b0;
+      end
+      ST_DONE: begin
+        ahb_hreadyout = core_live && !done_error;
+        ahb_hresp = !core_live || done_error;
+      end
+      ST_ERROR_FIRST: begin
+        ahb_hreadyout = 1'b0;
+        ahb_hresp = 1'b1;
+      end
+      ST_ERROR_LAST: begin
+        ahb_hreadyout = 1'b1;
+        ahb_hresp = 1'b1;
+      end
+      default: begin
+        ahb_hreadyout = 1'b0;
+        ahb_hresp = 1'b0;
+      end
+    endcase
+  end
+
   logic transfer;
   logic transfer_bad;
 
@@ -64,79 +104,71 @@ module oam_ahb_bridge (
   logic unused_sequential;
   assign unused_sequential = ahb_htrans[0];
 
-  // address phase
-  assign transfer = (state == ST_READY) && ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign transfer_bad = (ahb_hsize != SIZE_WORD) || (ahb_haddr[1:0] != 2'b00) || !core_ready;
+  // address phase, in any cycle that ends a data phase
+  assign transfer = ahb_hreadyout && ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign transfer_bad = (ahb_hsize != SIZE_WORD) || (ahb_haddr[1:0] != 2'b00) || !alive;
 
-  // bridge state and response
+  // bridge state and request
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= ST_READY;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
       req <= 1'b0;
     end else begin
       case (state)
-        ST_READY: begin
-          ahb_hreadyout <= 1'b1;
-          ahb_hresp <= 1'b0;
-          if (transfer) begin
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= transfer_bad;
-            state <= transfer_bad ? ST_ERROR : ST_START;
-          end
-        end
         ST_START: begin
-          if (!core_ready) begin
-            ahb_hresp <= 1'b1;
-            state <= ST_ERROR;
+          if (!alive) begin
+            state <= ST_ERROR_FIRST;
           end else if (!acknowledged) begin
             req <= 1'b1;
             state <= ST_WAIT;
           end
         end
         ST_WAIT: begin
-          if (!core_ready) begin
+          if (!alive) begin
             req <= 1'b0;
-            ahb_hresp <= 1'b1;
-            state <= ST_ERROR;
+            state <= ST_ERROR_FIRST;
           end else if (acknowledged) begin
             req <= 1'b0;
-            if (ack_error) begin
-              ahb_hresp <= 1'b1;
-              state <= ST_ERROR;
-            end else begin
-              ahb_hreadyout <= 1'b1;
-              state <= ST_READY;
-            end
+            state <= ST_DONE;
           end
         end
-        ST_ERROR: begin
-          ahb_hreadyout <= 1'b1;
-          state <= ST_READY;
+        ST_ERROR_FIRST: begin
+          state <= ST_ERROR_LAST;
         end
         default: begin
-          state <= ST_READY;
+          if (!ahb_hreadyout) begin
+            state <= ST_ERROR_LAST;
+          end else if (transfer) begin
+            state <= transfer_bad ? ST_ERROR_FIRST : ST_START;
+          end else begin
+            state <= ST_READY;
+          end
         end
       endcase
     end
   end
 
-  // read data
+  // response and read data of the acknowledge
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      done_error <= 1'b0;
       ahb_hrdata <= 32'd0;
-    end else if (state == ST_WAIT && core_ready && acknowledged && !ack_error) begin
-      ahb_hrdata <= ack_rdata;
+    end else if (state == ST_WAIT && alive && acknowledged) begin
+      done_error <= ack_error;
+      if (!ack_error) begin
+        ahb_hrdata <= ack_rdata;
+      end
     end
   end
 
   // Hold the request fields from the address phase until the acknowledge. Write data is taken in
-  // the first data-phase cycle, because the master holds it there until the transfer ends.
+  // the first data-phase cycle, because the master holds it there until the transfer ends. While
+  // hresetn is low the bus is ignored and the fields keep the request that it cut, which the core
+  // may still be taking.
   logic [15:2] request_addr;
 
   always_ff @(posedge hclk) begin
-    if (transfer) begin
+    if (transfer && hresetn) begin
       request_addr <= ahb_haddr[15:2];
       req_write <= ahb_hwrite;
     end

@@ -245,7 +245,6 @@ module oam_regs
       state <= ST_IDLE;
       abandoned <= 1'b0;
       ack <= 1'b0;
-      ack_error <= 1'b0;
       path_req_valid <= '0;
       soft_valid <= 1'b0;
       soft_op <= SOFT_WRITE;
@@ -294,17 +293,18 @@ module oam_regs
           state <= ST_IDLE;
         end else begin
           ack <= 1'b1;
-          ack_error <= finish_error;
           state <= ST_ACK;
         end
       end
     end
   end
 
-  // read data, held while ack is high
+  // Read data and the response, held while ack is high and after it. The core reset clears
+  // neither, because the bridge may still be sampling them behind its synchronized acknowledge.
   always_ff @(posedge clk) begin
     if (finish) begin
       ack_rdata <= finish_rdata;
+      ack_error <= finish_error;
     end
   end
 

@@ -285,7 +285,6 @@ module sanaga_oam
   oam_ahb_bridge u_bridge (
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .core_rst_n    (core_rst_n),
     .init_done     (init_done),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
