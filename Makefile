@@ -93,7 +93,7 @@ SIGNOFF_FLAGS ?=
 # and the target fails if any fails otherwise than on figures that signoff/pending lists, each up to its
 # listed value (scripts/listed.sh).
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/full
-OWN_CHECKS := scan-shift reset-x port-skew clock-tree-check final-utilization floorplan-check spare-check
+OWN_CHECKS := interface-bench scan-shift reset-x port-skew clock-tree-check final-utilization floorplan-check spare-check
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-revision REV=base || status=1; \

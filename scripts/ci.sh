@@ -27,6 +27,9 @@ step() {
 # function: the bench on the RTL, coverage and mutants
 step function signoff run signoff/sanaga_oam.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# the added benches of the owed outputs and the bus resets
+step interface make interface-bench
+
 # the layout at full size through detailed routing, the ECO and the GDS
 step flow make final THREADS="$threads"
 
@@ -59,6 +62,7 @@ step clock-tree scripts/listed.sh clock-tree-check make clock-tree-check THREADS
 # through detailed routing, and the same checks, with the frozen ports, pins and outline
 step sources-final make sources REV=final
 step function-final signoff run signoff/sanaga_oam_final.toml --only lock,design,bench,coverage,mutants --out build/ci/function-final
+step interface-final make interface-bench REV=final
 step flow-final make final REV=final THREADS="$threads"
 step early-final make early REV=final THREADS="$threads"
 step spares-final scripts/listed.sh spare-check-final make spare-check REV=final THREADS="$threads"
@@ -71,6 +75,7 @@ step clock-tree-final scripts/listed.sh clock-tree-check-final make clock-tree-c
 # The 125 MHz grade of the final revision, checked like the final revision
 step sources-grade make sources REV=grade
 step function-grade signoff run signoff/sanaga_oam_125.toml --only lock,design,bench,coverage,mutants --out build/ci/function-grade
+step interface-grade make interface-bench REV=grade
 step flow-grade make final REV=grade THREADS="$threads"
 step early-grade make early REV=grade THREADS="$threads"
 step spares-grade scripts/listed.sh spare-check-grade make spare-check REV=grade THREADS="$threads"
@@ -85,6 +90,7 @@ step clock-tree-grade scripts/listed.sh clock-tree-check-grade make clock-tree-c
 # check, and its spares in use
 step sources-m1 make sources REV=final_m1
 step function-m1 signoff run signoff/sanaga_oam_final_m1.toml --only lock,design,bench,coverage,mutants --out build/ci/function-m1
+step interface-m1 make interface-bench REV=final_m1
 step metal-m1 make metal REV=final_m1 THREADS="$threads"
 step eco-m1 signoff run signoff/sanaga_oam_final_m1.toml --only lock,frozen,equiv,rtl,structure,routing,antenna --out build/ci/eco-m1
 step spares-m1 scripts/listed.sh spare-check-final_m1 make spare-check REV=final_m1 THREADS="$threads"
