@@ -166,7 +166,7 @@ The ranking, the states and the messages are in the specification (group engine)
 An update is sent when a group's selected path or port state changes, and after every write of its group word.
 Its state field is the state at that moment, so it can lag later state changes that keep the selection.
 When the update FIFO is full (``fwd_ready`` low), updates are owed, not lost.
-Once the link takes updates again, each group whose update was owed sends one update with its state at that time.
+Once the link takes updates again, each group whose update was owed sends one update with its state at that time, within one pass of the owed-update scan (2,048 cycles in which the engine has no other event), whatever the egress link does.
 Messages are handled in the same way on the egress link.
 
 Registers
@@ -264,9 +264,9 @@ Resets
      - Clears the core, the tables (by the initialization pass) and the counters. Open and new AHB accesses get ERROR until initialization ends. An access that the core had already performed when ``rst_n`` fell may have sent its forwarding update or message before the reset, because the acknowledgement needs two ``hclk`` cycles to reach the bridge; the reset then clears its effect on the tables. No other access answered ERROR is performed. A message whose first beat has been transferred is abandoned, so OAM insertion that is not reset with the core sees that beat followed by the next message and must discard the packet.
    * - ``hresetn``
      - 4 ``hclk`` cycles (80 ns)
-     - Clears the bridge. An access cut short may or may not have been performed: the core finishes an access that it has started. The core keeps running, and the first transfer after the release is accepted.
+     - Clears the bridge. An access cut short may or may not have been performed: the core finishes an access that it has started. A transfer that the master holds on the bus during ``hresetn`` is ignored. The core keeps running, and the first transfer after the release is accepted.
 
-The ``rst_n`` minimum covers the reset synchronizer in the ``hclk`` domain (asserted at once) and the two-cycle synchronizer in the core domain.
+The ``rst_n`` minimum covers the two-cycle reset synchronizer in the core domain and the bridge's synchronizer of the initialization flag.
 The ``hresetn`` minimum lets the core see the request fall (two ``clk`` cycles through its synchronizer and one to drop the acknowledge) and lets the acknowledge reach the bridge's synchronizer low before the bridge leaves reset, so that the first request after the release cannot be taken for the old one.
 Both resets may be asserted together; the block then starts as after power-up.
 No port takes a transfer while the logic behind it is in reset: the bridge holds ``ahb_hreadyout`` high and ignores the bus during ``hresetn``, ``fwd_valid`` and ``egr_tvalid`` are low during ``rst_n``, and ingress beats are discarded.

@@ -296,7 +296,7 @@ A value that reaches the time base in the last cycle of a pass applies one pass 
 
 The engine pulses ``owed_set`` once for every decision that wants to send an update or a message and finds no room, an owed-update event that still finds none included.
 Each pulse reloads the scan with a pass of 2,048 visits from its current group.
-The scan offers one owed-update event per cycle while no other source requests and both FIFOs have room.
+The scan offers one owed-update event per cycle while no other source requests and either FIFO has room, because the engine sends the record that has room and keeps the other one owed.
 A pass that ends while a group is still owed is therefore always followed by another.
 
 Group engine
@@ -424,6 +424,7 @@ Software access
 
 The bridge passes every AHB transfer to ``oam_regs`` in the core domain by a four-phase request and acknowledge handshake through two-flop synchronizers.
 Address, direction and write data are held stable from the request until the acknowledgement returns.
+While ``hresetn`` is low the bridge loads none of them, so a transfer that the master holds on the bus through the reset is ignored.
 ``oam_regs`` serves registers directly, sends path-entry accesses to the lane that owns the entry, and sends group accesses and commands into the arbiter as software events.
 A path write carries only the software-owned bits (31:16 and 0) to the lanes.
 Each lane drives its read data as zero outside the cycle in which it answers, and the top level ORs lanes 0 to 3 and lanes 4 to 7 apart before joining them, so that one read-data bus crosses the second macro column.
@@ -443,8 +444,10 @@ Clocks and resets
 ``clk`` (9.615 ns) clocks everything except the AHB bridge, which runs on ``hclk`` (20 ns).
 The two clocks are asynchronous, and only the handshake and the reset and status synchronizers cross between them.
 ``rst_n`` is asserted asynchronously and released through ``oam_reset_sync``.
-It is also synchronized into the ``hclk`` domain with asynchronous assertion, so that the bridge answers ERROR as soon as the core enters reset.
-The initialization-done flag crosses into the ``hclk`` domain through ``oam_sync``.
+The core reset clears the initialization-done flag, which is the only sign of it in the ``hclk`` domain.
+The bridge takes a rise of the flag through ``oam_sync`` and a fall in one register at the next ``hclk`` edge, so that an access that is still open when the core enters reset ends in ERROR.
+That register is the only one that samples the flag there, and whatever it feeds is sampled a full ``hclk`` period later.
+Neither sample is cleared by a reset, and the core reset leaves the acknowledge's read data and response as they are, because the bridge may still be sampling them.
 ``hresetn`` is released synchronously to ``hclk``, as AHB defines it, and enters no synchronizer.
 
 Clock tree
@@ -1267,7 +1270,7 @@ In the grade the constraints hold every crossing path and both resets to 8.0 ns,
      - The third ``hclk`` edge after the acknowledge first reaches its synchronizer, at least 40 ns later
    * - Initialization flag into the bridge
      - 8.0 ns
-     - Two ``hclk`` edges through its synchronizer
+     - The next ``hclk`` edge for a fall, two ``hclk`` edges through its synchronizer for a rise
    * - ``rst_n`` to the reset synchronizers of both clocks
      - 8.0 ns
      - Asserted at once, released through two stages
