@@ -1638,16 +1638,24 @@ PSC between the two ends and the engine's read, evaluate and write pipeline are 
      - 81 s
    * - ``model/engine_pipeline.m``, safety
      - Every evaluation sees the latest word and owed bits; no undefined read is used; no push into a full FIFO; no older selection after a newer one; the last update sent equals the latest state; every owed bit is revisited
-     - 6,828,723
-     - 73 s
+     - 9,013,630
+     - 137 s
    * - ``model/engine_pipeline.m``, liveness
      - Every owed record is sent once the links take data (three events)
-     - 259,991
-     - 20 s
+     - 266,787
+     - 25 s
+   * - ``model/engine_pipeline.m``, egress link stalled
+     - Every owed update is sent once the forwarding link takes data, while the egress link takes nothing (three events)
+     - 133,284
+     - 4 s
+   * - ``model/engine_pipeline.m``, forwarding link stalled
+     - Every owed message is sent once the egress link takes data, while the forwarding link takes nothing (three events)
+     - 162,176
+     - 6 s
 
 The channel between the ends is in order and holds two messages, and a full channel makes the message owed, as in the engine.
 The two-end model leaves out the ring protocol, signal degrade, exercise and reverse request, counts WTR by a timer that expires at any time, and allows at most five outside events.
-The pipeline model reduces the group state to a selection, a message and a version number, the FIFOs to one record and the output register, and the arbiter to one event a cycle and the scan over two groups; its liveness run is cut to three events to stay under five minutes.
+The pipeline model reduces the group state to a selection, a message and a version number, the FIFOs to one record and the output register, and the arbiter to one event a cycle and the scan over two groups; its liveness runs are cut to three events to stay under five minutes.
 
 Two counterexamples were found and fixed:
 
