@@ -15,7 +15,7 @@ set metal_gates {
     read_data_n      read  inva  {A pin:u_regs.ack_rdata[1]$_DFFE_PP_/D}                   read_data_n
     read_bit1        read  oai21 {A1 status_select_n A2 seen_n B1 read_data_n}             read_bit1
     status_write_n   read  nor2  {A u_regs.access_write B status_n}                        status_write_n
-    status_csr       read  mux2  {A1 @csr_only S status_write_n}                           status_csr
+    status_csr       read  mux2  {A0 status_write_n S @csr_only-}                          status_csr
     status_select_n  read  aoi21 {A1 @decode_only A2 status_csr}                           status_select_n
     status_select    read  invb  {A status_select_n}                                       status_select
     clear_n          read  nand2 {A status_select B @answer}                               clear_n
