@@ -285,7 +285,7 @@ reason = "Read data and the response change only when an access ends in the core
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_reset_sync.stage2"]
+from = ["rst_n"]
 reason = "The core reset pin reaches only the reset synchronizer, and the synchronized core reset clears no hclk register."
 
 [[crossing]]
