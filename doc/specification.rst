@@ -1564,7 +1564,7 @@ The ECO runs as the stage ``make metal REV=final_m1`` on the final revision's ro
    * - ``status_csr``
      - read
      - ``mux2``
-     - That and CSR space, with the mux's tied input as 0
+     - That and CSR space: the inverse of CSR space on the select, that term on ``A0`` and ``A1`` tied to 0
    * - ``status_select_n``, ``status_select``
      - read
      - ``aoi21``, ``inv``
