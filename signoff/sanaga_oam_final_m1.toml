@@ -274,6 +274,12 @@ names = ["ahb_htrans[0]", "ahb_hwdata[15]"]
 reason = "The slave answers SEQ like NONSEQ and BUSY like IDLE, so only HTRANS[1] matters; no register or table field takes write-data bit 15."
 
 [[crossing]]
+scheme = "other"
+from = ["init_done"]
+to = ["u_bridge.core_live"]
+reason = "The bridge samples the initialization flag in one register, so that an access open when the core reset falls gets ERROR from the next hclk edge on, as the bus needs. The register is the only one that samples the flag there, so every decision sees one value of it, and whatever it feeds (the bridge's registers and its two response ports) is sampled a full hclk period later, which gives a metastable state that period to settle. A rise of the flag is acted on only together with the two-flop synchronizer's output."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.req", "u_regs.ack", "init_done"]
 reason = "The four-phase request and acknowledge of the AHB bridge, and the initialization flag, each cross through a two-flop synchronizer."
@@ -281,18 +287,18 @@ reason = "The four-phase request and acknowledge of the AHB bridge, and the init
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.req_write", "u_bridge.req_wdata", "u_bridge.request_addr"]
-reason = "The request's direction, address and write data are held stable from the request until the acknowledgement returns, and the core samples them only after its synchronized request rises."
+reason = "The request's direction, address and write data are held stable from the request until the acknowledgement returns or the core abandons the request, and the core samples them only after its synchronized request rises. While hresetn is low the bridge loads none of them."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
-reason = "Read data and the response are held stable while the acknowledgement is high, and the bridge samples them only after its synchronized acknowledgement rises."
+reason = "Read data and the response change only when an access ends in the core, which needs a new request after the acknowledgement has fallen, and the core reset clears neither, so they are stable whenever the bridge's synchronized acknowledgement is high. The bridge samples them only then."
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_reset_sync.stage2"]
-reason = "The core reset pin reaches only the reset synchronizer; the synchronized core reset clears the bridge's initialization synchronizer asynchronously, so that the bridge answers ERROR at once."
+from = ["rst_n"]
+reason = "The core reset pin reaches only the reset synchronizer, and the synchronized core reset clears no hclk register."
 
 [[crossing]]
 scheme = "other"
