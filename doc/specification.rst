@@ -1595,15 +1595,15 @@ The ECO runs as the stage ``make metal REV=final_m1`` on the final revision's ro
      - The flag, on the leaf net and reset net of ``u_regs.drop_step[0]``, and its inverse for the read group
 
 The gates of each group share one cluster, the nearest that holds all their spares to the drivers of the group's sources and to the group already placed.
-The read group takes the cluster beside the read-data flop and the decode terms, and the flag group the one beside the ``STATUS`` index and the drop step, about 200 um apart.
-Weak gates drive the read-data bit's input and the ``STATUS`` index, so each reaches only an inverter of its own cluster, the decode term is taken from its inverter and not from the NAND3 before it, and the three signals between the clusters come from an inverter or a NAND gate, which carry 200 um within the slew limit.
+The read group takes the cluster beside the read-data flop and the decode terms, and the flag group the one beside the ``STATUS`` index and the drop step, 77 um apart in the layout of release 1.4.2.
+Weak gates drive the read-data bit's input and the ``STATUS`` index, so each reaches only an inverter of its own cluster, the decode term is taken from its inverter and not from the NAND3 before it, and the three signals between the clusters come from an inverter or a NAND gate, which carry them between the clusters within the slew limit.
 Three earlier attempts failed the slew limit at ss and show why.
 Taking each gate from the nearest cluster to the centre of all sources spread the gates over three clusters and left the read-data bit's weak gate driving 160 um of new wire, which also missed setup by 0.93 ns.
 Keeping each group in one cluster but joining the ``STATUS`` index's weak gate straight to the read group's cluster left it at a slew of 2.1 ns, and an O21AI and the flag's own output between the clusters at 0.97 and 0.87 ns.
 Taking the inverse decode term from the NAND3 that drives it left that net at 1.02 ns.
 The rule holds where the ``STATUS`` index and the drop step stand together, as in release 1.3's layout.
-In the final revision's layout of release 1.4.1 the ``STATUS`` index's ``nor2_1`` stands beside the read-data logic west of the register unit's box, and the drop-step registers at the box's north-east corner, about 200 um away.
-The read group takes the register unit's read-data cluster, 17.5 um from the centre of its sources, but the flag group's cluster, nearest the centre of its sources, stands about 150 um from the index's gate, whose new wire then reads 1.43 ns at ss against the 0.75 ns limit (run metal-4); the mapping is kept as it stands, and the miss is listed.
+In the final revision's layout of release 1.4.2 the ``STATUS`` index's ``nor2_1`` stands apart from the drop-step registers again.
+The read group takes a cluster 6.8 um from the centre of its sources, but the flag group's cluster, nearest the centre of its sources, stands 125 um from the index's gate, whose net then reads 1.338 ns at ss against the 0.75 ns limit (run metal-5); the mapping is kept as it stands, and the miss is listed.
 A choice of cluster that weighed each source by its driver's resistance put the flag group by column B instead, where the drop-step flops' longer wires broke the limit on 28 pins.
 
 The new wires are routed on ``met1`` to ``met3`` alone, and every other wire of the layout stays as it was.
