@@ -381,14 +381,14 @@ In Switch the west span is blocked when the local request is FS or MS or the wes
 
 .. table:: Ring states
 
-   =======  ====  ===========================  ===================  =========
-   State    Code  Entered when                 Ports                Selected
-   =======  ====  ===========================  ===================  =========
-   Idle     0     no request, or LP            both forward         short way
-   Switch   1     local FS, SF or MS decides   failed span blocked  long way
-   Pass     2     remote FS, SF or MS decides  both forward         long way
-   Pending  3     a Switch held for SF ends    both forward         long way
-   =======  ====  ===========================  ===================  =========
+   =======  ====  ===========================  =======================  =========
+   State    Code  Entered when                 Ports                    Selected
+   =======  ====  ===========================  =======================  =========
+   Idle     0     no request, or LP            both forward             short way
+   Switch   1     local FS, SF or MS decides   blocked as stated above  long way
+   Pass     2     remote FS, SF or MS decides  both forward             long way
+   Pending  3     a Switch held for SF ends    both forward             long way
+   =======  ====  ===========================  =======================  =========
 
 A Switch held for FS or MS returns to Idle at once when the command clears, as any Switch does with ``WTR_TIME`` at zero.
 As in linear groups, the higher of the local and remote requests decides and the local request wins a tie.
