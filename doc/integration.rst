@@ -149,9 +149,9 @@ The block was timed with these conditions at its boundary, and you must keep to 
 
 Your clock tree ends at the ``clk`` and ``hclk`` pins, and the block's own tree adds its insertion delay behind them.
 Balance your port registers against the block's mean register arrival, which the Liberty views include and which the sign-off report gives for each clock, mode and corner (``clock_arrival`` figures).
-The figures of release 1.4.1 are below, the same in both modes. Metal revision 1 keeps the final revision's tree.
+The figures of release 1.4.2 are below, the same in both modes. Metal revision 1 keeps the final revision's tree.
 
-.. list-table:: Mean register arrival behind the clock pins, release 1.4.1 (ns)
+.. list-table:: Mean register arrival behind the clock pins, release 1.4.2 (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -161,45 +161,45 @@ The figures of release 1.4.1 are below, the same in both modes. Metal revision 1
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - base (run signoff-18)
-     - 2.95
-     - 1.68
-     - 1.13
+     - base (run signoff-19)
+     - 3.01
+     - 1.71
+     - 1.15
    * - ``clk``
-     - final (run final-10)
-     - 2.97
+     - final (run final-11)
+     - 3.16
+     - 1.79
+     - 1.20
+   * - ``clk``
+     - grade (run grade-11)
+     - 2.96
      - 1.69
      - 1.14
-   * - ``clk``
-     - grade (run grade-10)
-     - 3.03
-     - 1.72
-     - 1.16
    * - ``hclk``
-     - base (run signoff-18)
-     - 0.64
-     - 0.36
-     - 0.24
-   * - ``hclk``
-     - final (run final-10)
+     - base (run signoff-19)
      - 0.65
-     - 0.36
+     - 0.37
      - 0.25
    * - ``hclk``
-     - grade (run grade-10)
-     - 0.64
+     - final (run final-11)
+     - 0.67
+     - 0.37
+     - 0.25
+   * - ``hclk``
+     - grade (run grade-11)
+     - 0.63
      - 0.36
      - 0.24
 
-The figures moved from release 1.4's (2.97, 3.03 and 3.09 ns at ss for ``clk``), because the clock tree's steps now keep every pin under a slew bound, so a chip tree balanced to an earlier release must be rebalanced.
-The registers and SRAM clock pins of ``clk`` span 0.490 ns at ss in the base revision, 0.363 ns in the final revision and 0.569 ns in the grade, more than the specification's 0.25 ns, which stands among the open items of the README.
+The figures moved from release 1.4.1's (2.95, 2.97 and 3.03 ns at ss for ``clk``) with the new layouts of release 1.4.2, so a chip tree balanced to an earlier release must be rebalanced.
+The registers and SRAM clock pins of ``clk`` span 0.425 ns at ss in the base revision, 0.319 ns in the final revision and 0.338 ns in the grade, more than the specification's 0.25 ns, and the mean arrival of the base and the final revision is over the specification's 3.0 ns; both stand among the open items of the README.
 
 Port slack
 ~~~~~~~~~~
 
-The worst slack over each group of ports in mode ``func``, with the budgets above, is below for each configuration of release 1.4.1 at each corner. Metal revision 1 changes no path to a port.
+The worst slack over each group of ports in mode ``func``, with the budgets above, is below for each configuration of release 1.4.2 at each corner, from the sign-off run's timing facts (``scripts/port_slack.py``). The facts give each register's worst path, so an input group's figure is the worst over the registers whose worst path starts at one of its ports, and none means that no register's worst path of that kind does. Metal revision 1 changes no path to a port.
 
-.. list-table:: Port slack of the base revision, setup / hold (ns, run signoff-18)
+.. list-table:: Port slack of the base revision, setup / hold (ns, run signoff-19)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -208,35 +208,35 @@ The worst slack over each group of ports in mode ``func``, with the budgets abov
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``ing_*`` (inputs)
-     - +2.583 / +0.518
-     - +3.959 / +0.251
-     - +4.511 / +0.139
+     - +2.905 / +0.480
+     - +4.123 / +0.228
+     - +4.634 / +0.139
    * - ``fwd_ready`` (input)
-     - +1.302 / +1.211
-     - +3.037 / +0.612
-     - +3.753 / +0.383
+     - +1.383 / +1.456
+     - +3.131 / +0.828
+     - +3.810 / +0.510
    * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +2.110 / +1.383
-     - +3.463 / +0.728
-     - +4.017 / +0.455
+     - +1.429 / +1.384
+     - +3.118 / +0.736
+     - +3.814 / +0.472
    * - ``egr_tready`` (input)
-     - +1.571 / +0.806
-     - +3.380 / +0.366
-     - +4.138 / +0.221
+     - +1.678 / +0.759
+     - +3.447 / +0.366
+     - +4.180 / +0.206
    * - the other ``egr_*`` ports (outputs)
-     - +2.187 / +0.967
-     - +3.729 / +0.505
-     - +4.371 / +0.313
+     - +1.738 / +0.894
+     - +3.508 / +0.471
+     - +4.252 / +0.293
    * - ``ahb_*`` inputs
-     - +6.744 / +0.517
-     - +8.775 / +0.221
-     - +9.536 / +0.110
+     - +8.089 / +0.512
+     - +9.411 / +0.216
+     - +9.917 / +0.106
    * - ``ahb_*`` outputs
-     - +9.260 / +0.974
-     - +9.955 / +0.471
-     - +10.220 / +0.284
+     - +8.125 / +0.983
+     - +9.389 / +0.480
+     - +9.858 / +0.288
 
-.. list-table:: Port slack of the final revision, setup / hold (ns, run final-10)
+.. list-table:: Port slack of the final revision, setup / hold (ns, run final-11)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -245,35 +245,35 @@ The worst slack over each group of ports in mode ``func``, with the budgets abov
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``ing_*`` (inputs)
-     - +2.872 / +0.462
-     - +4.103 / +0.221
-     - +4.643 / +0.112
+     - +2.373 / +0.411
+     - +3.870 / +0.193
+     - +4.476 / +0.114
    * - ``fwd_ready`` (input)
-     - +1.377 / +1.200
-     - +3.158 / +0.621
-     - +3.820 / +0.391
+     - +1.342 / +1.050
+     - +3.048 / +0.536
+     - +3.727 / none
    * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +2.031 / +1.508
-     - +3.423 / +0.795
-     - +3.996 / +0.499
+     - +1.968 / +1.406
+     - +3.410 / +0.737
+     - +3.986 / +0.456
    * - ``egr_tready`` (input)
-     - +1.505 / +0.826
-     - +3.432 / +0.401
-     - +4.200 / +0.247
+     - +1.418 / +1.095
+     - +3.343 / +0.560
+     - +4.079 / +0.347
    * - the other ``egr_*`` ports (outputs)
-     - +2.200 / +1.163
-     - +3.725 / +0.615
-     - +4.374 / +0.388
+     - +2.470 / +1.006
+     - +3.899 / +0.514
+     - +4.469 / +0.311
    * - ``ahb_*`` inputs
-     - +7.767 / +0.538
-     - +9.255 / +0.228
-     - +9.835 / +0.114
+     - +7.566 / +0.529
+     - +9.170 / +0.225
+     - +9.772 / +0.110
    * - ``ahb_*`` outputs
-     - +9.347 / +0.930
-     - +10.006 / +0.455
-     - +10.256 / +0.275
+     - +8.251 / +0.937
+     - +9.461 / +0.457
+     - +9.905 / +0.276
 
-.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-10)
+.. list-table:: Port slack of the 125 MHz grade, setup / hold (ns, run grade-11)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -282,33 +282,33 @@ The worst slack over each group of ports in mode ``func``, with the budgets abov
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``ing_*`` (inputs)
-     - +1.113 / +0.300
-     - +2.439 / +0.148
-     - +2.962 / +0.086
+     - +1.445 / +0.513
+     - +2.626 / +0.233
+     - +3.101 / +0.108
    * - ``fwd_ready`` (input)
-     - +0.652 / +1.004
-     - +1.946 / +0.493
-     - +2.445 / +0.306
+     - +0.669 / +1.065
+     - +1.941 / +0.557
+     - +2.493 / +0.334
    * - ``fwd_valid``, ``fwd_data`` (outputs)
-     - +0.989 / +1.344
-     - +2.110 / +0.720
-     - +2.573 / +0.448
+     - +0.931 / +1.336
+     - +2.089 / +0.727
+     - +2.564 / +0.459
    * - ``egr_tready`` (input)
-     - +0.382 / +1.246
-     - +2.156 / +0.583
-     - +2.814 / +0.322
+     - +0.589 / +0.914
+     - +2.126 / +0.448
+     - +2.762 / +0.276
    * - the other ``egr_*`` ports (outputs)
-     - +0.944 / +0.851
-     - +2.280 / +0.462
-     - +2.833 / +0.291
+     - +1.077 / +1.037
+     - +2.344 / +0.548
+     - +2.892 / +0.338
    * - ``ahb_*`` inputs
-     - +7.110 / +0.522
-     - +9.025 / +0.220
-     - +9.731 / +0.109
+     - +7.810 / +0.527
+     - +9.315 / +0.222
+     - +9.872 / +0.110
    * - ``ahb_*`` outputs
-     - +9.132 / +0.934
-     - +9.896 / +0.458
-     - +10.187 / +0.278
+     - +8.113 / +0.957
+     - +9.379 / +0.469
+     - +9.843 / +0.283
 
 The jitter and the skew between your port registers and the block's must fit inside the uncertainty given above.
 In scan shift, both clocks run at 25 MHz.
@@ -439,8 +439,8 @@ At 104 MHz software leaves ``PRESCALE`` at its reset value.
 
 The grade's slack at its ports is given with the other configurations' under Port slack above.
 
-Balance your port registers against the grade's own mean register arrival, 3.03 ns at ss, 1.72 ns at tt and 1.16 ns at ff for ``clk`` (run grade-10), which is 0.06 ns, 0.03 ns and 0.02 ns later than the final revision's (2.97, 1.69 and 1.14 ns in run final-10).
-The grade draws about 288 mW on the workload against 241 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.
+Balance your port registers against the grade's own mean register arrival, 2.96 ns at ss, 1.69 ns at tt and 1.14 ns at ff for ``clk`` (run grade-11), against the final revision's 3.16, 1.79 and 1.20 ns (run final-11).
+The grade draws about 289 mW on the workload against 240 mW for the final revision, and its static IR drop is 9.4 mV (0.52%) with 9.6 mW for each SRAM.
 
 Spare cells and metal revision 1
 --------------------------------

@@ -214,3 +214,28 @@ The final revision's release run is the sign-off command with ``--release`` on t
 
 The die-area goal fails at the release bars as in every release, and every other check passes, the slew limit among them, which failed in release 1.4's release run.
 Release 1.4.1 is delivered with no configuration signed off at every target, for the die area, the base's utilization floor, the clock tree, the grade's spare reach and metal revision 1's slew limit (``runs/release-1.4.1.rst``).
+
+Release 1.4.2 (run rel142-final)
+================================
+
+The final revision's release run is the sign-off command with ``--release`` on the layout of run final-11, in the same clean clone at commit 34f537c, without a rebuild: ``signoff run signoff/sanaga_oam_final.toml -D build=build/final -D base=build/base --release -j 6 --out build/final/signoff/release``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 127 s
+   PASS  crossings    12 of 12 items passed, 195 s
+   PASS  frozen       3 of 3 items passed, 256 s
+   PASS  electrical   19 of 19 items passed, 1196 s
+   PASS  slack        45 of 45 items passed, 1198 s
+   PASS  lvs          11 of 11 items passed, 1206 s
+   PASS  drc          3 of 3 items passed, 1824 s
+   PASS  gatesim      24 of 24 items passed, 2297 s
+   PASS  mutants      2 of 2 items passed, 2918 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.1153e+06 (at most 4.646e+06)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sanaga_oam_final (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+The die-area goal fails at the release bars as in every release, and every other check passes, the crossings of the mended bridge and the record check among them.
+Release 1.4.2 is delivered with no configuration signed off at every target, for the die area, the base's utilization floor, the clock tree's skew and mean arrival, the final revision's spare reach and metal revision 1's slew limit (``runs/release-1.4.2.rst``).

@@ -8,6 +8,7 @@ Runs grade-1 to grade-4, spare-1, metal-a1 to metal-a4, spare-ko and regions-1 t
 The rows of regions-1 to regions-12 give the base's layout, and the run record gives the final revision's and the grade's where they were built.
 The rows of spare-1 and spare-ko give the base's layout, and those of metal-a1 to metal-a4 the partial sign-off runs of metal revision 1's failed gate placements.
 The trials slew-1 to slew-8 and the metal ECO attempts of release 1.4.1 ran from working copies of commit 8a66b18 and have no rows; ``runs/release-1.4.1.rst`` gives what each showed.
+The trial layouts of release 1.4.2 ran from the working copy with the layout inputs of commit 34f537c, gave the same layouts as the runs at that commit, and have no rows.
 Overflow is in global-route tracks, and area is standard-cell area without fill.
 
 .. table:: Runs
@@ -89,4 +90,9 @@ Overflow is in global-route tracks, and area is standard-cell area without fill.
    grade-10       3844768  sign-off, OPEN      +0.153    0      +0.086     2,575     0           0.374       ``runs/release-1.4.1.rst``
    metal-4        3844768  sign-off, OPEN      +0.630    0      +0.102     not run   0           0.384       ``runs/release-1.4.1.rst``
    rel141-final   3844768  release, FAIL       +0.629    0      +0.102     1,087     0           0.384       ``runs/release.rst``
+   signoff-19     34f537c  sign-off, OPEN      +0.836    0      +0.106     547       0           0.343       ``runs/release-1.4.2.rst``
+   final-11       34f537c  sign-off, OPEN      +0.947    0      +0.109     1,706     0           0.374       ``runs/release-1.4.2.rst``
+   grade-11       34f537c  sign-off, OPEN      +0.282    0      +0.108     1,304     0           0.377       ``runs/release-1.4.2.rst``
+   metal-5        34f537c  sign-off, OPEN      +0.943    0      +0.109     not run   0           0.374       ``runs/release-1.4.2.rst``
+   rel142-final   34f537c  release, FAIL       +0.947    0      +0.109     1,706     0           0.374       ``runs/release.rst``
    =============  =======  ==================  ========  =====  =========  ========  ==========  ==========  =============================

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Worst slack of each group of ports, read from a sign-off run's timing facts"""
+"""Worst slack of each group of ports, read from a sign-off run's timing facts
+
+The facts give each endpoint's worst path, so an input group's figure is the worst over the endpoints whose
+worst path starts at one of its ports, and "none" means that no endpoint's worst path of that kind does.
+"""
 
 import csv
 import fnmatch
@@ -29,7 +33,6 @@ def main():
         print("Usage: port_slack.py SIGNOFF_OUT")
         return 2
     timing = Path(sys.argv[1]) / "timing" / "func"
-    failures = 0
     for corner in CORNERS:
         facts = timing / corner / "sta.tsv"
         if not facts.is_file():
@@ -50,13 +53,11 @@ def main():
                 values = [float(row[4]) for row in rows if row[1] == delay and row[2] in checks
                           and matches(row[6] if side == "from" else row[5], patterns)]
                 if not values:
-                    print(f"port slack: FAIL, no {delay} path {side} {label} at {corner}")
-                    failures += 1
                     figures.append("none")
                 else:
                     figures.append(f"{min(values):+.3f}")
             print(f"port slack: {corner} {label}: {figures[0]} / {figures[1]}")
-    return 2 if failures else 0
+    return 0
 
 
 if __name__ == "__main__":
